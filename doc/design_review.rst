@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work against the hand-off sheet only,
+by working concrete cases through it. Rows R1 to R10 come from that review,
+R11 from working out the correlator at the start of the RTL, and R12 to R16
+from a second review of the plan. Each row names the test or run that
+covers it; ``tests/README.rst`` maps the bench runs to these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A path at tap ``k`` starts unit 0 up to ``63 - k`` samples before the
+       marker. Words popped ahead of the marker did not enter the delay
+       lines, so candidate 0 correlated over stale samples (a path at tap 0
+       saw 65 of 128 good chips).
+     - high
+     - Every popped word enters its chain's correlator, also while the
+       deskew waits for the marker. A marker is accepted only after 32 words
+       of history since reset or a lost word. Marker convention and latency
+       reference written in the interface specification.
+     - Bench run ``history``: candidates 0 and 1 with the same channel
+       (taps 0 and 20) after unrelated traffic, against the model.
+   * - R2
+     - One clock gate per delay stage put up to 1,280 flops behind one ICG,
+       adding a gate and one or two buffer levels (375 to 420 ps at SS
+       against the 350 ps insertion limit), or skew over 80 ps if balanced.
+     - high
+     - Gates cloned to clusters of at most 32 flops, each enabled by its
+       stage's valid, so gated and ungated sinks see the same depth.
+     - First clock tree run on the placed netlist, latency script reporting
+       gated and ungated sinks apart (not run yet).
+   * - R3
+     - A missing, late or misaligned marker, or a lane reset, stopped
+       lockstep reads while the other lanes kept filling, then resumed out
+       of line with no error.
+     - high
+     - The other lanes must stop within 20 core cycles of the first. A
+       timeout, differing markers, lost words or a lane reset fail the
+       sequence with a status cause; every lane is discarded to its next
+       marker and the deskew realigns.
+     - Bench run ``deskew``: missing marker, markers 13 and 20 words late,
+       a slip of one word, lane resets of minimum length and of 40 cycles at
+       12 words of skew, each followed by a clean sequence.
+   * - R4
+     - No orientation of the 2x2 bank block met the plan: the fakeram
+       pins lie on one 42 um side, so upright banks face east or west, and
+       turned banks need 84 um of a 57 um column.
+     - high
+     - Banks upright in two columns (MY, R0, R180, MX), pin edges facing a
+       vertical channel of about 20 um, read data next to the horizontal
+       gap, ranking in the cross.
+     - Macro placement script with check_placement; CI floorplan check of
+       orientations and pin sides; bank paths read at the first placement.
+   * - R5
+     - With the delay lines gated by the core valid and the stage registers
+       always advancing, every stage after a bubble held words shifted by
+       one, so every tap was wrong at the natural 880/1000 bubble pattern.
+     - medium
+     - Each stage's delay line shifts on the valid that travels with its own
+       input.
+     - Chain unit bench with random bubbles, including one inside a unit;
+       bench runs ``bubbles`` and ``workload``, tap by tap against the model.
+   * - R6
+     - With fewer than four transmit chains, the interference sum took in
+       unused covers (noise peaks of about 8.5 noise powers each), so scores
+       read about 11 dB low at one chain.
+     - medium
+     - The sum runs over ``t`` below the transmit count captured at the
+       sequence start.
+     - Bench run ``txcount``: 1, 2 and 3 chains at known SNR, and a
+       4-chain sequence followed by a 1-chain one.
+   * - R7
+     - At ``W = 12`` a full-scale despread sum (4 x 2047) does not fit the
+       13-bit bank field and wrapped, dropping the strongest tap.
+     - medium
+     - The despread sum is saturated to 13 bits for every ``W``.
+     - Chain unit bench at ``W`` = 8, 10 and 12 with a full-scale path on all
+       four units. The top-level bench runs at the design's ``W`` only,
+       because it may not override parameters.
+   * - R8
+     - One sorted list fed the result packet, so a MAC that held
+       ``res_ready`` low past the next sequence received a packet mixing two
+       sequences.
+     - medium
+     - Completed lists go to output registers, a packet never mixes
+       sequences, a newer list replaces a waiting one and counts a drop, and
+       the header carries the sequence number.
+     - Bench run ``backpressure``: ``res_ready`` low from beat 5 until after
+       the next sequence.
+   * - R9
+     - Resets asserted asynchronously into synchronous-reset flops, so
+       ``cmd_ready`` stayed high one edge into reset and a word was taken by
+       logic in reset; after release the parser read payload as a header.
+     - medium
+     - Resets pass a synchronizer in every domain. Port flops clear one
+       cycle ahead of the logic. Packets are framed (R15), and a packet cut
+       by a reset is lost. Each buffer side waits for the other's pointer to
+       read zero.
+     - Bench run ``resets``: core reset at every beat of a command packet
+       and of a list, an access in the first cycle after reset, and an
+       assertion that no handshake completes during reset.
+   * - R10
+     - The outline was sized from the area after clock tree and repair, so
+       the core would have started at 47 to 51% and been frozen too large.
+     - medium
+     - Outline from the synthesized netlist with scan flops and macros at
+       54%.
+     - CI floorplan check of utilization at the floorplan.
+   * - R11
+     - The plan ran the delay stages from 64 samples at input width down to
+       1 at full width. No delay order with the 64-sample stage first
+       correlates with the standard Ga128 and Gb128: an exhaustive search of
+       all 5,040 orders and 128 weight sets found only the standard order
+       1, 8, 2, 4, 16, 32, 64, which puts the longest stage at full width.
+     - high
+     - The correlator uses the standard order. Delay-line flops rise from
+       1,756 to 2,468 per chain at ``W = 10`` (9,872 in all), which moves the
+       cell estimate, the outline and the core clock tree load. ``W`` is
+       chosen from the first synthesis.
+     - Chain unit bench against a sample-by-sample reference; model
+       self-test of complementarity; flop count in the synthesis record.
+   * - R12
+     - With a marker on every subfield, a recovery in mid-sequence numbered
+       later subfields from the wrong start, and the next frame's subfields
+       completed the count with a clean status.
+     - high
+     - The marker is set only on a sequence's first subfield. A marker on
+       all four lanes before the count completes fails the open sequence
+       and opens a new one. Latency counts from sample ``512 N - 1``.
+     - Bench run ``deskew``: new-sequence marker before the count
+       completes, then a clean sequence.
+   * - R13
+     - A sequence that failed before its last candidate never sent a list,
+       so the failure bit was never reported and the MAC waited.
+     - high
+     - A failure ends the sequence at once and sends its list with the
+       failed bit, the cause and no valid entries, in sequence order.
+     - Bench runs ``single`` (failed one-candidate sequence) and
+       ``deskew``.
+   * - R14
+     - A buffer overflow was seen only in the lane domain. The core saw a
+       pointer two cycles old and could not infer the lost word, so a lane
+       ran one word out of step with a clean status.
+     - medium
+     - Buffer bit 25 marks the first word written after a drop, and the
+       deskew fails the sequence when it pops it.
+     - Ingress unit bench (overflow); bench run ``deskew`` with a lane
+       stalled mid-sequence.
+   * - R15
+     - After a core reset, ``cmd_last`` cannot tell a header from payload:
+       a cut packet and a fresh one look the same at the port, and a cut
+       result packet joined the next list.
+     - medium
+     - ``cmd_first`` and ``res_first`` mark each header. After reset the
+       block discards words until ``cmd_first``, and the MAC drops a partial
+       result when ``res_first`` arrives.
+     - Bench run ``resets``.
+   * - R16
+     - A list completing while the only output register was half sent had
+       nowhere to go.
+     - medium
+     - Two list registers, one being sent and one waiting. A newer list
+       replaces only the waiting one and counts the drop.
+     - Bench run ``backpressure``; host unit bench.
+
+Checked and found to hold in the first review: the window memory rotation
+(each write of subfield ``k + 1`` lands on an address read by subfield ``k``
+at least 72 cycles earlier), the latency of about 152 cycles, the macro area
+of 4,341 um2, elastic buffer occupancy of about 21 of 32 words at 12 words
+of skew, the east port and macro path budgets, pin counts per edge, and the
+IR drop with M9 straps at most about 40 um apart. The delay-line count of
+that review (1,756 per chain) is superseded by R11.
