@@ -117,9 +117,10 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
    * - R11
      - The plan ran the delay stages from 64 samples at input width down to
        1 at full width. No delay order with the 64-sample stage first
-       correlates with the standard Ga128 and Gb128: an exhaustive search of
-       all 5,040 orders and 128 weight sets found only the standard order
-       1, 8, 2, 4, 16, 32, 64, which puts the longest stage at full width.
+       correlates with the Ga128 and Gb128 of the 802.11ad generator: a
+       search of all 5,040 orders and 128 weight sets matched only the
+       generator's own order 1, 8, 2, 4, 16, 32, 64, which puts the longest
+       stage at full width.
      - high
      - The correlator uses the standard order. Delay-line flops rise from
        1,756 to 2,468 per chain at ``W = 10`` (9,872 in all), which moves the

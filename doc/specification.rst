@@ -73,10 +73,12 @@ Each chain runs an efficient Golay correlator on its sample stream. With
    w = -1, -1, -1, -1, +1, -1, -1
 
 ``ya(n) = a_7(n)`` is the correlation with Ga128 and ``yb(n) = b_7(n)`` the
-correlation with Gb128, each over ``x(n - 127) .. x(n)``, for the pair of
-IEEE 802.11ad clause 20 (the same generator as the standard's, whose
-correlator takes the delays in that order). The I and Q parts are processed
-alike, since the chips are real.
+correlation with Gb128, each over ``x(n - 127) .. x(n)``. The delay and
+weight vectors are those that IEEE 802.11ad gives for its Ga128 and Gb128
+generator, and chip 0 is the first chip sent, so that
+``ya(n) = sum of Ga[m] x(n - 127 + m)``. The pair has not been compared
+with the standard's printed tables. The I and Q parts are processed alike,
+since the chips are real.
 
 Widths. Samples enter at 6 bits. Each stage adds one bit until the width
 reaches the size parameter ``W`` (8 to 12, 10 in this design). A stage whose
