@@ -21,33 +21,101 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk0", "period_ns": 1.1364, "target_ns": 1.1364},
-    {"port": "lane_clk1", "period_ns": 1.1364, "target_ns": 1.1364},
-    {"port": "lane_clk2", "period_ns": 1.1364, "target_ns": 1.1364},
-    {"port": "lane_clk3", "period_ns": 1.1364, "target_ns": 1.1364}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 1.1364,
+      "target_ns": 1.1364
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 1.1364,
+      "target_ns": 1.1364
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 1.1364,
+      "target_ns": 1.1364
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 1.1364,
+      "target_ns": 1.1364
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "lane_rst_n0", "active": "low"},
-    {"port": "lane_rst_n1", "active": "low"},
-    {"port": "lane_rst_n2", "active": "low"},
-    {"port": "lane_rst_n3", "active": "low"}
+    {
+      "port": "lane_rst_n0",
+      "active": "low"
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low"
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low"
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low"
+    }
   ],
-  "macros": ["fakeregfile_32x46", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "bench": {
     "top": "foxglove_brp_tb",
-    "files": ["tb/foxglove_brp_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/foxglove_brp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=history",
+      "+test=deskew",
+      "+test=bubbles",
+      "+test=txcount",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=readback",
+      "+test=single",
+      "+test=random_start +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/brp_model.py",
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -204,7 +204,8 @@ Meeting on one resource
 - List against reply. At a packet boundary a waiting list goes first, then
   a waiting register or bank reply.
 - Reset in mid-packet. A command packet cut by ``core_rst_n`` is lost: after
-  the reset the block discards words until one with ``cmd_first``. A result
+  the reset the block discards words until one with ``cmd_first``, and does
+  not count them as bad packets. A result
   packet cut by the reset is lost: the next beat after the reset is a header
   with ``res_first``, so the MAC drops the partial packet.
 
