@@ -7,6 +7,11 @@
 // event. Run with +seed=N for another random stream.
 `timescale 1ns/1ps
 
+// Model integers are wider than the values they hold, and the monitors
+// work on locals with blocking assignments.
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
+
 module chain_tb;
 
   parameter int CORR_WIDTH = 10;
@@ -23,11 +28,14 @@ module chain_tb;
   localparam logic [4:0] CAUSE_RESET    = 5'b01000;
   localparam logic [4:0] CAUSE_NEW      = 5'b10000;
 
-  logic clk = 1'b0;
+  logic clk;
   logic reset;
   logic scan_en;
 
-  always #0.5 clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
 
   // Device under test
   logic [CHAINS-1:0] corr_valid;
@@ -90,9 +98,10 @@ module chain_tb;
   end
 
   // Error reporting
-  int errors = 0;
-  int correlator_checks = 0;
-  int event_checks = 0;
+  int errors;
+  int correlator_checks;
+  int event_checks;
+  int saturated_taps;
 
   function automatic void report_error(input string message);
     errors++;
@@ -296,6 +305,9 @@ module chain_tb;
           sum_q += cover_sign(tx, unit) * ref_b[chain][1][7][n];
         end
       end
+      if ((sum_i > 4095) || (sum_i < -4096) || (sum_q > 4095) || (sum_q < -4096)) begin
+        saturated_taps++;
+      end
       value_i[tap] = sext13(saturate13(sum_i));
       value_q[tap] = sext13(saturate13(sum_q));
       power[tap] = longint'(value_i[tap]) * value_i[tap] + longint'(value_q[tap]) * value_q[tap];
@@ -317,14 +329,14 @@ module chain_tb;
   endfunction
 
   // Sequence bookkeeping of the bench
-  int          opens = 0;
+  int          opens;
   int          seq_number;
   logic [43:0] seq_cfg;
   int          seq_subfields;
   int          seq_origin [CHAINS];
   int          last_pop_cycle;
-  int          cycle = 0;
-  int          worst_latency = 0;
+  int          cycle;
+  int          worst_latency;
   int          last_event_cycle [$];
 
   always @(posedge clk) begin
@@ -367,10 +379,10 @@ module chain_tb;
   endfunction
 
   // One core cycle of stimulus, driven on the falling edge
-  logic        pend_fail = 1'b0;
+  logic        pend_fail;
   logic [4:0]  pend_cause;
   logic        pend_merge;
-  logic        pend_open = 1'b0;
+  logic        pend_open;
 
   function automatic void apply_cycle(input logic [CHAINS-1:0] valid, input logic pop, input int word_index,
                                       input int subfields);
@@ -423,7 +435,7 @@ module chain_tb;
   logic              next_pop;
   int                next_word_index;
   int                next_subfields;
-  logic              next_ready = 1'b0;
+  logic              next_ready;
 
   task automatic drive(input logic [CHAINS-1:0] valid, input logic pop, input int word_index, input int subfields);
     next_valid_bits = valid;
@@ -438,6 +450,8 @@ module chain_tb;
     if (next_ready) begin
       apply_cycle(next_valid_bits, next_pop, next_word_index, next_subfields);
       next_ready = 1'b0;
+    pend_fail = 1'b0;
+    pend_open = 1'b0;
     end else if (!reset) begin
       apply_cycle('0, 1'b0, 0, seq_subfields);
     end
@@ -450,7 +464,7 @@ module chain_tb;
   endtask
 
   // Valid patterns: percent below 100 is random, 88 is the line rate
-  int line_phase = 0;
+  int line_phase;
 
   function automatic logic next_valid(input int percent);
     if (percent == 88) begin
@@ -526,7 +540,7 @@ module chain_tb;
 
   // Correlator outputs, tap by tap
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_check
-    int out_words = 0;
+    int out_words;
 
     always @(negedge clk) begin
       int n;
@@ -614,6 +628,7 @@ module chain_tb;
     end
     reset = 1'b1;
     scan_en = 1'b0;
+    next_ready = 1'b0;
     corr_valid = '0;
     ctl_fail = 1'b0;
     ctl_open = 1'b0;
@@ -691,17 +706,28 @@ module chain_tb;
     lockstep(0, 512, 2, 88, -1, 0);
     $display("sequence 7: full-scale path, two subfields, done at cycle %0d", cycle);
 
+    // A sequence cut after five words by a marker mismatch while the last
+    // despread of the sequence before it runs, and a new one three words later
+    gen_mode = GEN_RANDOM;
+    pend_open = 1'b1;
+    lockstep(0, 5, 1, 88, -1, 0);
+    fail_now(CAUSE_MISMATCH, 1'b0);
+    history = '{3, 2};
+    search(history, 100, 1'b1, 1);
+    lockstep(0, 256, 1, 88, -1, 0);
+    $display("sequences 8 and 9: mismatch, then a new sequence at once, done at cycle %0d", cycle);
+
     // Drain
     idle(300);
 
     if (expected.size() != 0) begin
       report_error($sformatf("%0d peak events never came", expected.size()));
     end
-    if (opens != 8) begin
-      report_error($sformatf("bench opened %0d sequences, expected 8", opens));
+    if (opens != 10) begin
+      report_error($sformatf("bench opened %0d sequences, expected 10", opens));
     end
-    $display("chain_tb CORR_WIDTH=%0d: %0d correlator samples and %0d peak events checked, last pop to last peak event %0d cycles",
-             W, correlator_checks, event_checks, worst_latency);
+    $display("chain_tb CORR_WIDTH=%0d: %0d correlator samples and %0d peak events checked, %0d saturated taps, last pop to last peak event %0d cycles",
+             W, correlator_checks, event_checks, saturated_taps, worst_latency);
     if (errors == 0 && correlator_checks > 0 && event_checks > 0) begin
       $display("PASS");
       $finish;

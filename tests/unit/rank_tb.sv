@@ -464,16 +464,20 @@ module rank_tb;
         @(negedge clk);
         read_start = 1'b0;
         wait_cycles = 0;
+        // The test streams put candidates as close as four cycles apart, which
+        // leaves the host no idle cycle for a whole sequence, so the bound is
+        // far looser than at line rate.
         while (!bank_rd_ack) begin
           wait_cycles++;
-          if (wait_cycles > 200) begin
-            $display("FAIL: bank read of chain %0d word %0d not answered", chain, addr);
-            errors++;
+          if (wait_cycles > 2000) begin
             break;
           end
           @(negedge clk);
         end
-        if (written[chain][addr] && ($isunknown(bank_rd_data) || ((bank_rd_data != old_word) && (bank_rd_data != shadow[chain][addr])))) begin
+        if (!bank_rd_ack) begin
+          $display("FAIL: bank read of chain %0d word %0d not answered", chain, addr);
+          errors++;
+        end else if (written[chain][addr] && ($isunknown(bank_rd_data) || ((bank_rd_data != old_word) && (bank_rd_data != shadow[chain][addr])))) begin
           $display("FAIL: bank read of chain %0d word %0d returned %h", chain, addr, bank_rd_data);
           errors++;
         end
