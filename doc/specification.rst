@@ -86,6 +86,10 @@ sum would exceed ``W`` bits shifts the sum right by one bit, rounding toward
 minus infinity, so no stage can overflow. At ``W = 10`` the stage outputs are
 7, 8, 9, 10, 10, 10 and 10 bits, and the last three stages shift, so the
 outputs are the full correlation divided by 8 (floored after each shift).
+One sum needs a bit more: stage 1's ``b`` output is ``-x(n - 1) - x(n)``,
+which reaches +64 when two samples of -32 follow each other, so it is
+carried at 8 bits. Every other stage fits its width for all inputs, and the
+outputs are exact.
 
 Delay lines. A delay of ``d`` samples holds ``d`` complex samples, so stage
 ``k`` stores ``2 d_k`` values of its input width. At ``W = 10`` that is
@@ -126,10 +130,13 @@ holds one subfield, 4 units of 32 words. Window word ``j = 32 u + p`` of the
 subfield with rotation count ``r`` is written to address ``rotr7(j, 2r mod
 7)``, where ``rotr7`` rotates a 7-bit value right. The despread read ``j``
 (pair ``p = j / 4``, unit ``u = j mod 4``) uses address ``rotr7(j, (2r + 2)
-mod 7)``, which is the same word. ``r`` counts every subfield started since
-core reset, modulo 7, including subfields of failed sequences. Every write
-of a subfield then lands on an address that the previous subfield has
-already read, at least 72 cycles earlier at line rate.
+mod 7)``, which is the same word. ``r`` counts every complete subfield since
+core reset, modulo 7, starting at 0, including the complete subfields of
+failed sequences. A partial subfield that a failure discards gives its
+rotation to the next subfield: counting it would let a subfield that starts
+within about 30 words overwrite words that the previous despread has not yet
+read. Every write of a subfield then lands on an address that the previous
+subfield has already read, at least 72 cycles earlier at line rate.
 
 Word layout: bits ``[W-1:0]`` I of tap ``2p``, ``[2W-1:W]`` Q of tap
 ``2p``, ``[3W-1:2W]`` I of tap ``2p + 1``, ``[4W-1:3W]`` Q of tap ``2p + 1``.
@@ -227,7 +234,8 @@ Failures. The open sequence fails when:
 - the alignment times out.
 
 On a failure the sequence ends at once. Its candidates in flight are
-discarded and its list is sent with the failed bit, the cause, and no valid
+discarded (complete subfields already in the despread may still be ranked,
+but never listed) and its list is sent with the failed bit, the cause, and no valid
 entries. Lists always leave in the order of their sequences, so a failure
 list waits behind the list of an earlier sequence that is still being
 ranked. After a failure other than a new sequence, every lane is popped and

@@ -86,8 +86,8 @@ module brp_corr_stage #(
     logic signed [B_SUM_WIDTH-1:0] diff;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The results are known to fit, so the sums are formed at the output
-    // width and wrap-around in the operands cancels.
+    // Every result fits its output width, so the sums are formed at that
+    // width (plus the bit that the floor shift drops).
     assign a_term_sum  = A_SUM_WIDTH'(signed'(a_delayed[part*A_WIDTH +: A_WIDTH]));
     assign a_term_diff = B_SUM_WIDTH'(signed'(a_delayed[part*A_WIDTH +: A_WIDTH]));
     assign b_term_sum  = A_SUM_WIDTH'(signed'(in_b[part*B_WIDTH +: B_WIDTH]));

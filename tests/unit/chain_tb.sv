@@ -1,16 +1,13 @@
-// Unit testbench of brp_window_ctrl with two brp_chain_datapath instances
-//
-// The bench stands in for the deskew: it pops each chain on its own while
-// searching and all chains together in lockstep, and drives the control
-// stream. A sample-by-sample model of the correlator recursion, written
-// here apart from the RTL, checks every correlator output and every peak
-// event. Run with +seed=N for another random stream.
+// Unit testbench of the shared window control and the chain datapath
 `timescale 1ns/1ps
 
 // Model integers are wider than the values they hold, and the monitors
-// work on locals with blocking assignments.
+// work on locals with blocking assignments. The clock, the reset and the
+// driver's flags start from declared values, so that no process sees them
+// unset at time zero.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
 
 module chain_tb;
 
@@ -28,14 +25,11 @@ module chain_tb;
   localparam logic [4:0] CAUSE_RESET    = 5'b01000;
   localparam logic [4:0] CAUSE_NEW      = 5'b10000;
 
-  logic clk;
-  logic reset;
-  logic scan_en;
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  logic scan_en = 1'b0;
 
-  initial begin
-    clk = 1'b0;
-    forever #0.5 clk = ~clk;
-  end
+  always #0.5 clk = ~clk;
 
   // Device under test
   logic [CHAINS-1:0] corr_valid;
@@ -98,10 +92,10 @@ module chain_tb;
   end
 
   // Error reporting
-  int errors;
-  int correlator_checks;
-  int event_checks;
-  int saturated_taps;
+  int errors = 0;
+  int correlator_checks = 0;
+  int event_checks = 0;
+  int saturated_taps = 0;
 
   function automatic void report_error(input string message);
     errors++;
@@ -329,15 +323,14 @@ module chain_tb;
   endfunction
 
   // Sequence bookkeeping of the bench
-  int          opens;
+  int          opens = 0;
   int          seq_number;
   logic [43:0] seq_cfg;
   int          seq_subfields;
   int          seq_origin [CHAINS];
   int          last_pop_cycle;
-  int          cycle;
-  int          worst_latency;
-  int          last_event_cycle [$];
+  int          cycle = 0;
+  int          worst_latency = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -379,10 +372,10 @@ module chain_tb;
   endfunction
 
   // One core cycle of stimulus, driven on the falling edge
-  logic        pend_fail;
+  logic        pend_fail = 1'b0;
   logic [4:0]  pend_cause;
   logic        pend_merge;
-  logic        pend_open;
+  logic        pend_open = 1'b0;
 
   function automatic void apply_cycle(input logic [CHAINS-1:0] valid, input logic pop, input int word_index,
                                       input int subfields);
@@ -435,7 +428,7 @@ module chain_tb;
   logic              next_pop;
   int                next_word_index;
   int                next_subfields;
-  logic              next_ready;
+  logic              next_ready = 1'b0;
 
   task automatic drive(input logic [CHAINS-1:0] valid, input logic pop, input int word_index, input int subfields);
     next_valid_bits = valid;
@@ -464,7 +457,7 @@ module chain_tb;
   endtask
 
   // Valid patterns: percent below 100 is random, 88 is the line rate
-  int line_phase;
+  int line_phase = 0;
 
   function automatic logic next_valid(input int percent);
     if (percent == 88) begin
@@ -540,7 +533,7 @@ module chain_tb;
 
   // Correlator outputs, tap by tap
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_check
-    int out_words;
+    int out_words = 0;
 
     always @(negedge clk) begin
       int n;
@@ -626,9 +619,6 @@ module chain_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    reset = 1'b1;
-    scan_en = 1'b0;
-    next_ready = 1'b0;
     corr_valid = '0;
     ctl_fail = 1'b0;
     ctl_open = 1'b0;
