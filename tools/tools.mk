@@ -1,0 +1,27 @@
+# Tool commands for the Makefile (gatesyn, laypnr, poppy, eqcheck)
+
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 4
+EQUIV_THREADS ?= 4
+
+# Synthesis: OUT_DIR SOURCES..
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# Cells, area and estimated slack from a synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Layout: one stage script, run from the project root
+LAYOUT = NUM_CORES=$(LAYOUT_THREADS) laypnr -exit
+
+# Four-state simulation: sources, then --top TOP
+SIMULATE = poppy sim
+
+# Equivalence with the RTL: NETLIST WORK_DIR STAGES_DIR SOURCES..
+PROVE_EQUIVALENCE = EQUIV_THREADS=$(EQUIV_THREADS) tools/equivalence.sh
+
+# Versions, for the stamps of the stages that each tool runs
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# Gate netlist of a layout database: $(call layout_netlist,DATABASE,NETLIST)
+layout_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) | laypnr -exit /dev/stdin > $(2).log 2>&1
