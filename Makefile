@@ -1,0 +1,107 @@
+# Foxglove-BRP build, run from the project root; tool commands in tools/tools.mk
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := foxglove_brp
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+STAMPS := build/stamps
+
+.PHONY: all synth floorplan place eqcheck eqcheck-synth early early-synth ci check-targets signoff clean FORCE
+all: place
+
+# Content stamps
+# A stage reruns when the checksum of its inputs changes. File dates say
+# nothing here, since a checkout dates every file anew. A stamp is rewritten
+# only when its sums differ, so its date moves only with the content.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_TEXT_$*)"; sha256sum $(STAMP_FILES_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+SYNTH_NETLIST := build/synth/$(TOP).synth.v
+STAMP_FILES_synth = design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl
+STAMP_TEXT_synth = $(SYNTH_VERSION)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# Layout stages
+# Each flow script loads the database of the stage before it and saves its
+# own as build/pnr/STAGE.odb and .def. The list gives script and stage in order.
+LAYOUT_STAGES := floorplan:1_floorplan macros:2_macros pins:3_pins scan_insert:4_scan \
+  pdn:5_pdn global_place:6_global scan_stitch:7_stitch place:8_place
+LAYOUT_COMMON := flow/settings.tcl flow/config.mk $(CONSTRAINTS)
+
+stage_script = $(word 1,$(subst :, ,$(1)))
+stage_name = $(word 2,$(subst :, ,$(1)))
+
+define layout_stage
+STAMP_FILES_$(call stage_name,$(1)) = flow/$(call stage_script,$(1)).tcl $(LAYOUT_COMMON) $(2)
+STAMP_TEXT_$(call stage_name,$(1)) = $(LAYOUT_VERSION)
+$(STAMPS)/$(call stage_name,$(1)).sum: $(2)
+build/pnr/$(call stage_name,$(1)).odb: $(STAMPS)/$(call stage_name,$(1)).sum
+	@mkdir -p $$(@D)
+	$(LAYOUT) flow/$(call stage_script,$(1)).tcl > build/pnr/$(call stage_name,$(1)).log 2>&1 \
+	  || { tail -20 build/pnr/$(call stage_name,$(1)).log; exit 1; }
+endef
+
+previous := $(SYNTH_NETLIST)
+$(foreach stage,$(LAYOUT_STAGES),\
+  $(eval $(call layout_stage,$(stage),$(previous)))\
+  $(eval previous := build/pnr/$(call stage_name,$(stage)).odb))
+
+floorplan: build/pnr/5_pdn.odb
+place: build/pnr/8_place.odb
+
+# Equivalence with the RTL
+# The placed netlist is the last one of the CI flow; the synthesized one is
+# proved with the hints of its own run.
+PLACED_NETLIST := build/pnr/8_place.v
+
+build/pnr/%.v: build/pnr/%.odb
+	$(call layout_netlist,$<,$@)
+
+eqcheck: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(PROVE_EQUIVALENCE) $(PLACED_NETLIST) build/equivalence/placed build/synth/stages $(RTL)
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(PROVE_EQUIVALENCE) $(SYNTH_NETLIST) build/equivalence/synth build/synth/stages $(RTL)
+
+# Early sign-off of the constraints on the placed design
+early: build/pnr/8_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/pnr/8_place.def
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
+
+# Continuous integration
+# Every step runs, so that one landing shows all that fails.
+ci:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	$(MAKE) place && $(MAKE) -k check-targets eqcheck early || status=1; \
+	exit $$status
+
+check-targets: build/pnr/8_place.odb
+	python3 scripts/check_floorplan.py --floorplan build/pnr/4_scan.def --placed build/pnr/8_place.def
+
+# Sign-off of the finished layout
+# The routed DEF and the GDS are the last layout stages' outputs.
+signoff: $(SYNTH_NETLIST) build/pnr/final.def build/gds/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/synth build/pnr build/equivalence build/stamps
+
+FORCE:
