@@ -98,7 +98,9 @@
       "+test=resets",
       "+test=readback",
       "+test=single",
-      "+test=random_start +seed=7"
+      "+test=random_start +seed=7",
+      "+test=scores",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -429,6 +431,84 @@ def shared_channel(rng, taps=(0, 20)):
     return candidate
 
 
+# Crafted subfields
+#
+# A crafted subfield is zero from sample GUARD on, and the 63 samples ahead
+# of its window are zero too, so its pair powers follow from its own samples
+# alone and the model can be searched one subfield at a time.
+
+GUARD = 449
+CONTEXT = 64
+CHIPS = stimulus.subfield_chips()
+
+
+def exponent(value):
+    """floor(log2 value), or -1 for zero."""
+    return value.bit_length() - 1
+
+
+def log_noise(value):
+    """The noise floor whose plog2 is value (value of 384 or more)."""
+    whole, fraction = divmod(value, 64)
+    assert whole >= 6
+    return (64 + fraction) << (whole - 6)
+
+
+def to_samples(signal, guard=True):
+    parts = [numpy.clip(numpy.rint(signal.real), -32, 31).astype(int),
+             numpy.clip(numpy.rint(signal.imag), -32, 31).astype(int)]
+    if guard:
+        for part in parts:
+            part[GUARD:] = 0
+    return list(zip(parts[0].tolist(), parts[1].tolist()))
+
+
+def subfield_powers(samples, context=None):
+    """Pair powers p[t] of one chain's subfield, with the CONTEXT samples
+    ahead of it (zero by default)."""
+    ahead = context if context is not None else [(0, 0)] * CONTEXT
+    outputs = model.correlate(ahead + samples)
+    return [model.pair_power(word) for word in model.despread_peaks(outputs, CONTEXT, 1)[0]]
+
+
+def source(rng, tx, target):
+    """A signal whose despread power on transmit chain tx lands near
+    2**target: a few impulses, a thinned chip sequence, or a whole one."""
+    signal = numpy.zeros(model.SUBFIELD_SAMPLES, dtype=complex)
+    if target <= 4:
+        span = 2 + target
+        for _ in range(rng.randint(1, 3)):
+            signal[rng.randrange(GUARD)] += complex(rng.randint(-span, span),
+                                                    rng.choice([0, rng.randint(-span, span)]))
+    elif target <= 11:
+        density = min(1.0, 2 ** ((target - 11.5) / 2) * rng.uniform(0.6, 1.6))
+        mask = numpy.array([rng.random() < density for _ in range(model.SUBFIELD_SAMPLES)])
+        signal += CHIPS[tx] * mask * (1j ** rng.randrange(4))
+    else:
+        # A whole chip sequence of gain g despreads to about 56 g, since the
+        # guard cuts unit 3 to half.
+        magnitude = math.sqrt(2 ** (target + 0.5) / 56 ** 2) * rng.uniform(0.85, 1.15)
+        signal += CHIPS[tx] * cmath.rect(magnitude, rng.uniform(-math.pi, math.pi))
+    return signal
+
+
+def crafted_chunk(rng, blocks, context, history):
+    """Lane words of a sequence of crafted subfields. blocks[r] lists the
+    subfields of chain r, context[r] the CONTEXT samples ahead of the marker,
+    and history[r] the words of chain r ahead of the marker."""
+    lanes = []
+    for r in range(4):
+        samples = [(rng.randint(-6, 6), rng.randint(-6, 6))
+                   for _ in range(2 * history[r] - CONTEXT)]
+        samples += context[r]
+        for block in blocks[r]:
+            samples += block
+        words = [model.pack_word(samples[n], samples[n + 1], n == 2 * history[r])
+                 for n in range(0, len(samples), 2)]
+        lanes.append(words)
+    return Chunk(lanes, list(history), len(blocks[0]))
+
+
 def begin(case, tx_count, n_candidates, noise=0, threshold=THRESHOLD_RESET):
     case.idle(40)
     case.write(REG_CONFIG, (n_candidates - 1) << 8 | (tx_count - 1))
@@ -440,6 +520,12 @@ def configure(case, tx_count=None, n_candidates=None):
     tx_count = tx_count or case.tx_count()
     n_candidates = n_candidates or case.n_candidates()
     case.write(REG_CONFIG, (n_candidates - 1) << 8 | (tx_count - 1))
+
+
+def configure_noise(case, noise, threshold=None):
+    case.write(REG_NOISE, noise)
+    if threshold is not None:
+        case.write(REG_THRESHOLD, threshold & 0xFFF)
 
 
 def skewed(base, skew):
@@ -931,6 +1017,248 @@ def random_start(case):
     case.read(REG_ERRORS)
 
 
+def scores(case):
+    # Every exponent of plog2 for the numerator and the denominator of each
+    # stream. In each sequence one chain (the weak stream) carries crafted
+    # subfields and the other three one strong path each, so the weak
+    # stream gives every candidate's score.
+    begin(case, 4, 8)
+    history = [40, 43, 41, 45]
+    seen = {"num": set(), "den": set()}
+
+    def weak_block(stream, strong, noise, num_target, den_target, guard):
+        for attempt in range(3000):
+            if num_target is None:
+                block = [(0, 0)] * model.SUBFIELD_SAMPLES
+            else:
+                signal = source(case.rng, stream, num_target)
+                if den_target is not None and den_target > exponent(noise) and attempt % 4:
+                    signal = signal + source(case.rng, stream ^ 1, den_target)
+                block = to_samples(signal, guard)
+            powers = subfield_powers(block)
+            matrix = [powers if r == stream else strong[r] for r in range(4)]
+            _, weakest = model.score(matrix, 4, noise)
+            den = noise + sum(powers[t] for t in range(4) if t != stream)
+            if weakest != stream:
+                continue
+            if num_target is not None and exponent(powers[stream]) != num_target:
+                continue
+            if den_target is None or exponent(den) == den_target:
+                return block
+        raise RuntimeError("no subfield for stream %d, targets %s %s" % (stream, num_target, den_target))
+
+    def weak_sequence(stream, noise, targets):
+        configure(case, n_candidates=len(targets))
+        configure_noise(case, noise)
+        strong = {}
+        context = []
+        blocks = []
+        for r in range(4):
+            if r == stream:
+                context.append([(0, 0)] * CONTEXT)
+                blocks.append([])
+                continue
+            path = to_samples(CHIPS[r] * cmath.rect(24.0, case.rng.uniform(-math.pi, math.pi)), guard=False)
+            context.append(path[-CONTEXT:])
+            blocks.append([path] * len(targets))
+            strong[r] = subfield_powers(path, path[-CONTEXT:])
+        # The last subfield has no successor to disturb, so it may fill the
+        # guard samples, which leaves room for a full-scale path.
+        for index, (num_target, den_target) in enumerate(targets):
+            guard = index < len(targets) - 1
+            blocks[stream].append(weak_block(stream, strong, noise, num_target, den_target, guard))
+        case.go()
+        chunk = case.queue(crafted_chunk(case.rng, blocks, context, history))
+        case.expect_sequence(chunk, comment="weak stream %d, N0 %d" % (stream, noise))
+        case.settle()
+
+        # what the list shows, from the model
+        words = case.bank_model(chunk)
+        for candidate in range(len(targets)):
+            powers = [[model.pair_power(words[r][candidate][t]) for t in range(4)] for r in range(4)]
+            _, weakest = model.score(powers, 4, noise)
+            assert weakest == stream
+            den = noise + sum(powers[stream][t] for t in range(4) if t != stream)
+            seen["num"].add((stream, exponent(powers[stream][stream])))
+            seen["den"].add((stream, exponent(den)))
+
+    for stream in range(4):
+        weak_sequence(stream, 1, [(None, 0)] + [(e, e + 1) for e in range(1, 8)])
+        weak_sequence(stream, 0, [(0, 1)] + [(e, e + 1) for e in range(8, 15)])
+        weak_sequence(stream, 0, [(e, e + 1) for e in range(15, 21)] + [(21, 20), (22, 19)])
+        weak_sequence(stream, 0x500000, [(2, 22), (10, 22), (17, 23), (19, 23)])
+        weak_sequence(stream, 0xE00000, [(5, 23), (18, 24), (20, 24)])
+    for stream in range(4):
+        nums = {e for s, e in seen["num"] if s == stream}
+        dens = {e for s, e in seen["den"] if s == stream}
+        assert nums >= set(range(23)) and dens >= set(range(25)), (stream, sorted(nums), sorted(dens))
+    case.summary.append("numerator exponents 0 to 22 and denominator exponents 0 to 24 on every stream")
+
+    # One transmit chain: the score is plog2 of chain 0's pair power less
+    # plog2(N0), for N0 of 1 and of full scale.
+    def single_chain(noise, threshold, blocks):
+        configure(case, tx_count=1, n_candidates=len(blocks))
+        configure_noise(case, noise, threshold)
+        quiet = [(0, 0)] * model.SUBFIELD_SAMPLES
+        chunk = crafted_chunk(case.rng, [blocks] + [[quiet] * len(blocks)] * 3,
+                              [[(0, 0)] * CONTEXT] * 4, history)
+        case.go()
+        case.queue(chunk)
+        case.expect_sequence(chunk, comment="one chain, N0 %d, threshold %d" % (noise, threshold))
+        case.settle()
+
+    def chain_block(target):
+        while True:
+            block = to_samples(source(case.rng, 0, target))
+            if exponent(subfield_powers(block)[0]) == target:
+                return block
+
+    ladder = [[(0, 0)] * model.SUBFIELD_SAMPLES] + [chain_block(e) for e in (0, 6, 13, 22)]
+    single_chain(1, -2048, ladder)
+    single_chain(0xFFFFFF, -2048, ladder)
+
+    # Thresholds at, one below and one above real scores. Three subfields
+    # whose plog2 values are P - 1, P and P + 1 meet each threshold through
+    # the noise floor whose plog2 is P - threshold.
+    noise_rng = numpy.random.default_rng(case.rng.getrandbits(32))
+    pool = {}
+    while True:
+        signal = CHIPS[0] * cmath.rect(case.rng.uniform(5.5, 8.0), case.rng.uniform(-math.pi, math.pi))
+        signal = signal + noise_rng.normal(0.0, 1.0, 512) + 1j * noise_rng.normal(0.0, 1.0, 512)
+        block = to_samples(signal)
+        pool.setdefault(model.plog2(subfield_powers(block)[0]), block)
+        middle = [value for value in pool if value - 1 in pool and value + 1 in pool and 1000 <= value <= 1200]
+        if middle:
+            break
+    middle = middle[0]
+    for threshold in (300, 600, -100, -300):
+        order = [middle + 1, middle - 1, middle]
+        case.rng.shuffle(order)
+        single_chain(log_noise(middle - threshold), threshold, [pool[value] for value in order])
+    case.summary.append("thresholds 300, 600, -100 and -300 against scores one below, at and one above")
+
+def recovery(case):
+    begin(case, 4, 2, noise=3000)
+
+    def clean(n_candidates=2, comment=None):
+        short_sequence(case, history=40, n_candidates=n_candidates, comment=comment)
+
+    def stray_marker(chunk, lane, offset):
+        index = chunk.markers[lane] + offset
+        chunk.words[lane][index] = (1, chunk.words[lane][index][1])
+
+    # Overflow on each lane alone. The other lanes pause in lockstep while
+    # this one runs on, and it pauses too before the reads resume, so the
+    # first word after its pause is the one that carries the lost-word flag.
+    # The next marker on this lane then comes 31 words after that word
+    # (refused, so the others time out) or 32 words after it (accepted).
+    stall = 150
+    for lane in range(4):
+        for after in (31, 32):
+            case.go()
+            opened = case.synth(random_channels(case.rng, 2), history=40)
+            follow = case.synth(random_channels(case.rng, 2),
+                                history=[after if r == lane else 40 for r in range(4)])
+            follow.base = []
+            for r in range(4):
+                if r == lane:
+                    case.lane_words(r, opened.words[r][:stall + 60])
+                    case.lane_entry(r, LANE_IDLE << 28 | 40, "pause after the overflow")
+                else:
+                    case.lane_words(r, opened.words[r][:stall])
+                    case.lane_entry(r, LANE_IDLE << 28 | 80, "pause in lockstep")
+                    case.lane_words(r, opened.words[r][stall:stall + after - 20])
+                follow.base.append(len(case.history[r]))
+                case.lane_words(r, follow.words[r])
+            case.expect_failure(model.STATUS_LOST_WORDS, comment="lane %d overflows" % lane)
+            if after == 31:
+                case.expect_failure(model.STATUS_ALIGN_TIMEOUT,
+                                    comment="lane %d marker 31 words after the lost word" % lane)
+            else:
+                case.expect_sequence(follow, comment="lane %d marker 32 words after the lost word" % lane)
+            case.settle()
+        clean()
+
+    # The same two marker positions after a lane reset
+    for lane in range(4):
+        for after in (31, 32):
+            case.core_lane_reset(1 << lane)
+            case.idle(40)
+            case.go()
+            chunk = case.queue(case.synth(random_channels(case.rng, 2),
+                                          history=[after if r == lane else 40 for r in range(4)]))
+            if after == 31:
+                case.expect_failure(model.STATUS_ALIGN_TIMEOUT,
+                                    comment="lane %d marker 31 words after reset" % lane)
+            else:
+                case.expect_sequence(chunk, comment="lane %d marker 32 words after reset" % lane)
+            case.settle()
+
+    # A lane held in reset while the others present their markers. Only the
+    # entry into reset fails a sequence, so this one times out.
+    for lane in range(4):
+        case.go()
+        chunk = case.synth(random_channels(case.rng, 2), history=40)
+        case.lane_reset(lane, 800000)
+        case.lane_entry(lane, LANE_IDLE << 28 | 720, "held in reset")
+        for r in range(4):
+            if r != lane:
+                case.lane_words(r, chunk.words[r])
+        case.history[lane] = []
+        case.expect_failure(model.STATUS_ALIGN_TIMEOUT, comment="lane %d held in reset" % lane)
+        case.settle()
+        clean()
+
+    # Every lane pauses before the last word of subfield 0, so the despread
+    # waits for its last pair, and a stray marker early in subfield 1 fails
+    # the sequence while that pair is still being read. Candidate 0 must
+    # not show up in the next list.
+    for offset in (0, 1, 2):
+        case.go()
+        chunk = case.synth(random_channels(case.rng, 2), history=40)
+        stray_marker(chunk, 0, 256 + offset)
+        case.queue(chunk, idles=[(lane, 255, 150) for lane in range(4)])
+        case.expect_failure(model.STATUS_MARKER_MISMATCH,
+                            comment="stray marker at word %d, despread still running" % (256 + offset))
+        case.settle()
+        clean()
+
+    # The same pause before the last word of a sequence, and a new sequence
+    # right behind it that fails at once. Its failed list must not overtake
+    # the list of the first.
+    configure(case, n_candidates=1)
+    for offset in (1, 2):
+        case.go()
+        first = case.synth(random_channels(case.rng, 1), history=40)
+        second = case.synth(random_channels(case.rng, 1), history=0)
+        stray_marker(second, 0, offset)
+        second.words = [second.words[r][:second.markers[r] + 16] for r in range(4)]
+        case.queue(first, idles=[(lane, 255, 150) for lane in range(4)])
+        case.queue(second)
+        case.expect_sequence(first, comment="list behind a paused despread")
+        case.expect_failure(model.STATUS_MARKER_MISMATCH, comment="stray marker at word %d" % offset)
+        case.settle()
+        clean(1)
+
+    # A core reset at each point of a failure's way to the list output. The
+    # failed list may leave before the reset or not, and the list of the
+    # sequence after the reset must be clean.
+    for delay in range(0, 40, 3):
+        case.go()
+        chunk = case.synth(random_channels(case.rng, 1), history=40)
+        stray_marker(chunk, 2, 10)
+        chunk.words = [chunk.words[r][:chunk.markers[r] + 14] for r in range(4)]
+        case.queue(chunk)
+        case.expect_failure(model.STATUS_MARKER_MISMATCH, optional=True,
+                            comment="failed list, core reset %d cycles after the stray marker" % delay)
+        case.reached()
+        case.idle(delay)
+        case.core_reset()
+        begin(case, 4, 1, noise=3000)
+        clean(1, comment="first list after the core reset")
+    case.read(REG_ERRORS)
+
+
 RUNS = [
     ("workload", workload),
     ("history", history),
@@ -942,6 +1270,8 @@ RUNS = [
     ("readback", readback),
     ("single", single),
     ("random_start", random_start),
+    ("scores", scores),
+    ("recovery", recovery),
 ]
 
 
