@@ -89,7 +89,7 @@ early-synth: $(SYNTH_NETLIST)
 # Every step runs, so that one landing shows all that fails.
 ci:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets eqcheck early || status=1; \
 	exit $$status
 

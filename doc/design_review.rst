@@ -125,7 +125,7 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - The correlator uses the standard order. Delay-line flops rise from
        1,756 to 2,468 per chain at ``W = 10`` (9,872 in all), which moves the
        cell estimate, the outline and the core clock tree load. ``W`` is
-       chosen from the first synthesis.
+       chosen from the first synthesis: 8, with 2,012 per chain.
      - Chain unit bench against a sample-by-sample reference; model
        self-test of complementarity; flop count in the synthesis record.
    * - R12

@@ -81,20 +81,22 @@ with the standard's printed tables. The I and Q parts are processed alike,
 since the chips are real.
 
 Widths. Samples enter at 6 bits. Each stage adds one bit until the width
-reaches the size parameter ``W`` (8 to 12, 10 in this design). A stage whose
+reaches the size parameter ``W`` (8 to 12; 8 in this design, chosen at the
+first synthesis, see below). A stage whose
 sum would exceed ``W`` bits shifts the sum right by one bit, rounding toward
-minus infinity, so no stage can overflow. At ``W = 10`` the stage outputs are
-7, 8, 9, 10, 10, 10 and 10 bits, and the last three stages shift, so the
-outputs are the full correlation divided by 8 (floored after each shift).
+minus infinity, so no stage can overflow. At ``W = 8`` the stage outputs are
+7, 8, 8, 8, 8, 8 and 8 bits, and the last five stages shift, so the outputs
+are the full correlation divided by 32 (floored after each shift). At
+``W = 10`` they are 7, 8, 9, 10, 10, 10 and 10 bits, divided by 8.
 One sum needs a bit more: stage 1's ``b`` output is ``-x(n - 1) - x(n)``,
 which reaches +64 when two samples of -32 follow each other, so it is
 carried at 8 bits. Every other stage fits its width for all inputs, and the
 outputs are exact.
 
 Delay lines. A delay of ``d`` samples holds ``d`` complex samples, so stage
-``k`` stores ``2 d_k`` values of its input width. At ``W = 10`` that is
-12 + 112 + 32 + 72 + 320 + 640 + 1,280 = 2,468 flops per chain and 9,872
-for the block. Delays count valid samples. Each stage's delay line shifts on
+``k`` stores ``2 d_k`` values of its input width. At ``W = 8`` that is
+12 + 112 + 32 + 64 + 256 + 512 + 1,024 = 2,012 flops per chain and 8,048
+for the block (2,468 and 9,872 at ``W = 10``). Delays count valid samples. Each stage's delay line shifts on
 the valid flag that travels with that stage's own input, and the stage
 registers always advance, so a bubble reaches every stage at the same place
 in the sample stream. The delay lines have no reset. An output depends only
@@ -309,6 +311,9 @@ Size parameter
 --------------
 
 ``W`` is a parameter of the top level (``CORR_WIDTH``), 8 to 12. The
-throughput and the latency do not depend on it. The window word, the
+throughput and the latency do not depend on it. The first synthesis gave
+65,518 cells at ``W = 10`` and 59,815 at ``W = 8``, both above the plan's
+50,000 placed cells, so the design takes ``W = 8``, the width nearest to
+that size (synthesis record in ``runs/``). The window word, the
 correlator stages and the despread sum follow it; the bank word and the
 ranking do not.

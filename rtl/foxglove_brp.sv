@@ -1,6 +1,6 @@
 // Foxglove-BRP beam-refinement training receiver, top level
 module foxglove_brp #(
-  parameter int CORR_WIDTH = 10
+  parameter int CORR_WIDTH = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -125,3 +125,13 @@ bit-to-bit skew of the Gray buses, which only a layout shows. 49 nets are
 over Liberty's slew limit before buffering, which placement repairs. The RTL
 was still changing during these runs, so later builds differ from these
 figures by a few percent.
+
+Choice of the correlator width
+------------------------------
+
+The same script with ``CORR_WIDTH = 8`` gave 59,815 cells (19,882 registers,
+13,694 um2), against 65,518 at 10; the estimate of the layout met the clock
+with 2 ps to spare. Both are well above the plan's 50,000 placed cells, and
+placement adds taps and repair buffers on top, so the design takes
+``W = 8``, the width nearest to the planned size. The testbench cases were
+regenerated at that width and all twelve runs pass.
