@@ -1,0 +1,47 @@
+# Foxglove-BRP layout settings
+
+export DESIGN_NAME = foxglove_brp
+export PLATFORM = asap7
+
+# Libraries, slow corner
+export ASAP7_USE_VT = RVT LVT SLVT
+export MACROS = fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+
+# Regions, as shares of the core width
+export LANE_REGION_END = 0.12
+export BANK_REGION_START = 0.60
+export HOST_REGION_START = 0.88
+
+# Macros
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export BANK_CHANNEL = 20.0
+export WINDOW_CHANNEL = 20.0
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export LANE_PIN_PITCH = 0.384
+
+# Power grid
+export TAP_DISTANCE = 25
+export PDN_M9_WIDTH = 0.36
+export PDN_M9_PITCH = 20.0
+export PDN_MACRO_M9_WIDTH = 0.36
+export PDN_MACRO_M9_PITCH = 1.5
+export PDN_CUT_PITCH = 0.114
+
+# Scan
+export SCAN_CORE_CHAINS = 12
+export SCAN_SYNC_FIRST_STAGE = stage1_q
+
+# Placement
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
