@@ -1,0 +1,35 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the specification's uncertainty; before the
+clock tree they are by ideal clocks. Area is the standard-cell area without
+macros. The records beside this file give the paths and the reasoning.
+
+.. table:: Runs
+
+   ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
+   date         commit  stage reached       WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)   record
+   ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
+   2026-12-24   d802b3c synthesis, W = 10   -75.2     -4,780    not timed n/a      n/a   10,429       ``synthesis.rst``
+   2026-12-24   92a0992 synthesis, W = 8    -122.8    -13,166   not timed n/a      n/a   9,512        ``synthesis.rst``
+   2026-12-24   92a0992 placement, W = 8    +8.9      0         -9.2      n/a      n/a   11,031       this file
+   ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
+
+Placement at W = 8
+------------------
+
+``make place`` at commit 92a0992 (4 threads) built the outline from the
+synthesized netlist with scan flops and macros at 53.99%: a core of
+212.92 x 133.11 um. After taps, scan swap, stitching and placement repair
+the core stands at 54.8%. The timing-driven placer ended at -8 ps of TNS
+and placement repair at +8.9 ps of worst setup slack, within the 5% (50 ps)
+that the plan asks for before the clock tree. Hold (-9.2 ps by ideal
+clocks) is left to repair after the tree. The floorplan check passed 48 of
+48 items, 16 scan chains of 69 (lanes) and 1,633 to 1,634 flops (core); the
+placed netlist was proved equal to the RTL with ``scan_en`` held at 0, and
+the early sign-off of the constraints passed on the placed DEF.
+
+The synthesis slack of -122.8 ps at W = 8 is before any buffering; the
+synthesis estimate of the layout met the clock with 2 ps to spare, and
+placement confirmed it.
