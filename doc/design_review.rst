@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work against the hand-off sheet only,
 by working concrete cases through it. Rows R1 to R10 come from that review,
-R11 from working out the correlator at the start of the RTL, and R12 to R16
-from a second review of the plan. Each row names the test or run that
+R11, R17 and R18 from working out the correlator and window at the start of
+the RTL, and R12 to R16 from a second review of the plan. Each row names the test or run that
 covers it; ``tests/README.rst`` maps the bench runs to these rows.
 
 .. list-table::
@@ -153,8 +153,9 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - medium
      - Buffer bit 25 marks the first word written after a drop, and the
        deskew fails the sequence when it pops it.
-     - Ingress unit bench (overflow); bench run ``deskew`` with a lane
-       stalled mid-sequence.
+     - Ingress unit bench (overflow); bench run ``recovery``: each lane
+       overflows on its own, then markers 31 and 32 words after the flagged
+       word.
    * - R15
      - After a core reset, ``cmd_last`` cannot tell a header from payload:
        a cut packet and a fresh one look the same at the port, and a cut
@@ -171,6 +172,20 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - Two list registers, one being sent and one waiting. A newer list
        replaces only the waiting one and counts the drop.
      - Bench run ``backpressure``; host unit bench.
+   * - R17
+     - Counting the rotation of a partial subfield that a failure discards
+       let a subfield starting within about 30 words overwrite window words
+       that the previous despread had not read yet.
+     - medium
+     - A discarded partial subfield gives its rotation to the next one.
+     - Chain unit bench (failure in unit 3 with the despread running);
+       bench run ``recovery`` (stray marker while the despread waits).
+   * - R18
+     - Stage 1's ``b`` output, ``-x(n - 1) - x(n)``, reaches +64 for two
+       samples of -32 and wrapped in 7 bits.
+     - low
+     - That output is carried at 8 bits; the delay lines are unchanged.
+     - Chain unit bench with full-scale negative samples.
 
 Checked and found to hold in the first review: the window memory rotation
 (each write of subfield ``k + 1`` lands on an address read by subfield ``k``
