@@ -45,3 +45,14 @@ export SCAN_SYNC_FIRST_STAGE = stage1_q
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 60
+export CTS_MAX_SLEW = 60
+
+# Timing repair (ps)
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10

@@ -27,8 +27,10 @@ foreach {name value} [list \
 file mkdir $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
-# Libraries: every threshold flavour at the slow corner, and the macros
-proc read_libraries {} {
+# Libraries: every threshold flavour and the macros, at the slow corner alone
+# or, from the clock tree on, at the slow and fast corners in one session. The
+# macros have a typical view only, which serves both corners.
+proc read_libraries {{corners slow}} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(ASAP7_USE_VT) {
@@ -38,16 +40,23 @@ proc read_libraries {} {
   foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
   }
-  foreach vt $::env(ASAP7_USE_VT) {
-    set lib $platform/lib/NLDM
-    read_liberty $lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  set lib $platform/lib/NLDM
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $::env(ASAP7_USE_VT) {
+      read_liberty {*}$option $lib/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach macro $::env(MACROS) {
+      read_liberty {*}$option $lib/$macro.lib
+    }
   }
 }
 
@@ -62,8 +71,8 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db [file join $::env(RESULTS_DIR) $stage.odb]
   read_constraints
 }

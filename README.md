@@ -30,7 +30,7 @@ still open; `signoff/pending` lists every open item with its figure.
 | latency, last TRN sample to last list beat | 200 cycles | 143 cycles | bench run `workload`, commit 92a0992 |
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, commit 92a0992 |
 | coverage (lines, branches) | 90% | pass | `signoff --only coverage`, commit 92a0992 |
-| mutants caught (all, control) | 85%, 70% | see runs/ | `signoff --only mutants` |
+| mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 92a0992 |
 | utilization at the floorplan | 54% | 53.99% | `make place`, commit 92a0992 |
 | setup slack after placement, SS, ideal clocks | within 5% of the period | +8.9 ps | `make place`, commit 92a0992 |
 | equivalence of the placed netlist with the RTL | proved | proved | `make eqcheck`, commit 92a0992 |
