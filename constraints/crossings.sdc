@@ -24,16 +24,22 @@ foreach lane {0 1 2 3} {
 }
 
 # Reset synchronizers
-# core_rst_n is timed to core_clk and lane_rst_nN to lane_clkN. Each also enters
-# a synchronizer in the other clock, and only there does it reach that clock.
+# Each reset pin enters only the synchronizer of its own clock, and is timed to
+# that clock. The other domain resynchronizes that synchronizer's second flop,
+# so each reset crossing is bounded flop to flop and has no hold check.
+set core_reset_flop [get_cells u_core_reset_sync.u_sync.stage2_q*]
 foreach lane {0 1 2 3} {
-  # core_rst_n into the write side of lane N
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks lane_clk$lane]
-  # core_rst_n into lane N, asynchronous capture
-  set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks lane_clk$lane]
+  set lane_reset_flop [get_cells u_lane${lane}_wr_lane_reset_sync.u_sync.stage2_q*]
 
-  # lane_rst_nN into the read side of lane N
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports lane_rst_n$lane] -to [get_clocks core_clk]
-  # lane_rst_nN into core_clk, asynchronous capture
-  set_false_path -hold -from [get_ports lane_rst_n$lane] -to [get_clocks core_clk]
+  # core reset into the write side of lane N
+  set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset_flop \
+    -to [get_pins u_lane${lane}_wr_core_reset_sync.u_sync.stage1_q*/D]
+  # core reset into lane N, asynchronous capture
+  set_false_path -hold -from $core_reset_flop -to [get_pins u_lane${lane}_wr_core_reset_sync.u_sync.stage1_q*/D]
+
+  # lane N reset into its read side
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lane_reset_flop \
+    -to [get_pins u_lane${lane}_rd_reset_sync.u_sync.stage1_q*/D]
+  # lane N reset into core_clk, asynchronous capture
+  set_false_path -hold -from $lane_reset_flop -to [get_pins u_lane${lane}_rd_reset_sync.u_sync.stage1_q*/D]
 }

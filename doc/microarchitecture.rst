@@ -43,13 +43,13 @@ cycle in which the logic is in reset, and the transfer at the edge where
 
 .. table:: Reset nets
 
-   ===================== ============ ==================================================
+   ===================== ============ ==============================================================================
    net                   domain       source
-   ===================== ============ ==================================================
+   ===================== ============ ==============================================================================
    core_reset            core_clk     core_rst_n
-   lane_wr_reset[N]      lane_clkN    core_rst_n or lane_rst_nN, each synchronized
-   lane_rd_reset[N]      core_clk     core_reset or lane_rst_nN synchronized to core
-   ===================== ============ ==================================================
+   lane_wr_reset[N]      lane_clkN    lane_rst_nN synchronized, or the core synchronizer's flop resynchronized
+   lane_rd_reset[N]      core_clk     core_reset, or the lane N synchronizer's flop resynchronized
+   ===================== ============ ==============================================================================
 
 Lane ingress to deskew (per lane, core_clk)
 -------------------------------------------

@@ -282,9 +282,12 @@ crossings are the eight Gray pointer buses and the resets. Both ends of
 every buffer sit together at the west edge.
 
 Every flop has a synchronous reset or none; there is no asynchronous-reset
-flop. Each reset pin passes a two-flop synchronizer in every domain that it
-clears, so both its assertion and its release take effect at an edge of
-that domain.
+flop. Each reset pin passes a two-flop synchronizer in its own domain, and
+that synchronizer's output is synchronized again, by two flops, in every
+other domain that the reset clears. Both its assertion and its release
+take effect at an edge of each domain, and every reset crossing runs flop
+to flop: a pin that arrives late from across the die could not be carried
+straight into another domain under the 700 ps crossing bound.
 
 - ``core_rst_n`` resets the whole block: the core logic and the four lane
   write sides.

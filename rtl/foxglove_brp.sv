@@ -50,9 +50,12 @@ module foxglove_brp #(
   logic core_reset_early;
   logic core_reset;
 
+  logic core_rst_synced_n;
+
   brp_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .synced_n    (core_rst_synced_n),
     .reset_early (core_reset_early),
     .reset       (core_reset)
   );
@@ -61,13 +64,16 @@ module foxglove_brp #(
 
   // The write-side reset synchronizers carry their lane's name (u_laneN_wr_*)
   // for the lane regions of the floorplan. Only the core reset needs the
-  // early output.
+  // early output. A reset pin enters only its own clock's synchronizer; the
+  // other domain resynchronizes that synchronizer's flop, so each crossing
+  // runs flop to flop under the 700 ps bound, whatever the pin's budget.
   /* verilator lint_off PINCONNECTEMPTY */
   logic [3:0]       lane_wr_core_reset;
   logic [3:0]       lane_wr_lane_reset;
   logic [3:0]       lane_wr_reset;
   logic [3:0]       lane_rd_lane_reset;
   logic [3:0]       lane_rd_reset;
+  logic [3:0]       lane_rst_synced_n;
   logic [3:0]       head_valid;
   logic [3:0][25:0] head_word;
   logic [3:0]       pop;
@@ -78,7 +84,8 @@ module foxglove_brp #(
 
   brp_reset_sync u_lane0_wr_core_reset_sync (
     .clk         (lane_clk0),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_synced_n),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_wr_core_reset[0])
   );
@@ -86,13 +93,15 @@ module foxglove_brp #(
   brp_reset_sync u_lane0_wr_lane_reset_sync (
     .clk         (lane_clk0),
     .rst_n       (lane_rst_n0),
+    .synced_n    (lane_rst_synced_n[0]),
     .reset_early (),
     .reset       (lane_wr_lane_reset[0])
   );
 
   brp_reset_sync u_lane0_rd_reset_sync (
     .clk         (core_clk),
-    .rst_n       (lane_rst_n0),
+    .rst_n       (lane_rst_synced_n[0]),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_rd_lane_reset[0])
   );
@@ -113,7 +122,8 @@ module foxglove_brp #(
 
   brp_reset_sync u_lane1_wr_core_reset_sync (
     .clk         (lane_clk1),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_synced_n),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_wr_core_reset[1])
   );
@@ -121,13 +131,15 @@ module foxglove_brp #(
   brp_reset_sync u_lane1_wr_lane_reset_sync (
     .clk         (lane_clk1),
     .rst_n       (lane_rst_n1),
+    .synced_n    (lane_rst_synced_n[1]),
     .reset_early (),
     .reset       (lane_wr_lane_reset[1])
   );
 
   brp_reset_sync u_lane1_rd_reset_sync (
     .clk         (core_clk),
-    .rst_n       (lane_rst_n1),
+    .rst_n       (lane_rst_synced_n[1]),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_rd_lane_reset[1])
   );
@@ -148,7 +160,8 @@ module foxglove_brp #(
 
   brp_reset_sync u_lane2_wr_core_reset_sync (
     .clk         (lane_clk2),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_synced_n),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_wr_core_reset[2])
   );
@@ -156,13 +169,15 @@ module foxglove_brp #(
   brp_reset_sync u_lane2_wr_lane_reset_sync (
     .clk         (lane_clk2),
     .rst_n       (lane_rst_n2),
+    .synced_n    (lane_rst_synced_n[2]),
     .reset_early (),
     .reset       (lane_wr_lane_reset[2])
   );
 
   brp_reset_sync u_lane2_rd_reset_sync (
     .clk         (core_clk),
-    .rst_n       (lane_rst_n2),
+    .rst_n       (lane_rst_synced_n[2]),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_rd_lane_reset[2])
   );
@@ -183,7 +198,8 @@ module foxglove_brp #(
 
   brp_reset_sync u_lane3_wr_core_reset_sync (
     .clk         (lane_clk3),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_synced_n),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_wr_core_reset[3])
   );
@@ -191,13 +207,15 @@ module foxglove_brp #(
   brp_reset_sync u_lane3_wr_lane_reset_sync (
     .clk         (lane_clk3),
     .rst_n       (lane_rst_n3),
+    .synced_n    (lane_rst_synced_n[3]),
     .reset_early (),
     .reset       (lane_wr_lane_reset[3])
   );
 
   brp_reset_sync u_lane3_rd_reset_sync (
     .clk         (core_clk),
-    .rst_n       (lane_rst_n3),
+    .rst_n       (lane_rst_synced_n[3]),
+    .synced_n    (),
     .reset_early (),
     .reset       (lane_rd_lane_reset[3])
   );

@@ -43,7 +43,12 @@ reason = "Gray-coded read pointer of each elastic buffer, from core_clk into lan
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
-reason = "Reset pins are asynchronous to every clock. Each passes a two-flop synchronizer in every domain that it clears."
+reason = "Reset pins are asynchronous to every clock. Each enters only the two-flop synchronizer of its own clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.stage2_q", "u_lane0_wr_lane_reset_sync.u_sync.stage2_q", "u_lane1_wr_lane_reset_sync.u_sync.stage2_q", "u_lane2_wr_lane_reset_sync.u_sync.stage2_q", "u_lane3_wr_lane_reset_sync.u_sync.stage2_q"]
+reason = "Synchronized resets carried into the other domains that they clear, through a second two-flop synchronizer there."
 
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,132 @@
+Foxglove-BRP sign-off
+=====================
+
+The block is signed off by the sign-off command with the configuration in
+``signoff/`` and by a few checks of our own, which cover the targets that
+the command does not measure. ``make signoff`` runs the command and then
+``make own-checks``, also when the command fails, and fails if either does.
+The own checks can be run on their own at any stage from the clock tree on::
+
+   make own-checks                                   # the routed layout, build/pnr/final.def
+   make own-checks CHECK_DEF=build/pnr/9_cts.def     # the layout after clock tree synthesis
+
+Every check exits non-zero when a figure is over its limit, and also when it
+cannot run (a missing layout, netlist or report, or a report line that it
+cannot read). Outputs go to ``build/checks/``.
+
+Own checks
+----------
+
+.. table:: Own checks and their limits
+
+   ================= =================================== ==================================== =============================
+   make target       script                              target                               limit
+   ================= =================================== ==================================== =============================
+   ``clock-latency`` ``scripts/timing_targets.tcl``,     insertion delay and skew of every    core_clk 350 ps, lane_clkN
+                     ``scripts/check_clock_latency.py``  clock, both modes, both corners      200 ps, skew 80 ps
+   ``gray-buses``    ``scripts/timing_targets.tcl``,     the eight Gray pointer buses, both   700 ps delay, 150 ps
+                     ``scripts/check_gray_buses.py``     modes, both corners                  bit-to-bit skew
+   ``slvt-share``    ``scripts/check_slvt.py``           share of SLVT cells                  32%
+   ``check-targets`` ``scripts/check_floorplan.py``      utilization, keep-outs, pin sides,   as in the floorplan document
+                                                         macros, chains, layers
+   ``scan-shift``    ``tb/scan_shift_tb.sv``             a shift through all 16 chains of     every bit out as shifted in
+                                                         the layout's netlist
+   ``reset-xcheck``  ``tb/reset_xcheck_tb.sv``           no unknown control output after      none unknown
+                                                         reset, four-state RTL simulation
+   ================= =================================== ==================================== =============================
+
+Clock latency and Gray buses
+----------------------------
+
+``scripts/timing_targets.tcl`` runs in one OpenROAD session for each mode
+(``func``, ``shift``) and corner (slow SS, fast FF). It reads the layout's
+DEF, the SPEF beside it when there is one (else it estimates the wires from
+the placement), and the mode's constraints with ``::clock_tree_built`` set,
+so the clocks are propagated with the constraints' 5% derates. Each session
+writes two reports to ``build/checks/timing/``.
+
+``clock_latency_MODE_CORNER.rpt`` is also the clock-latency report that
+goes to the neighbouring blocks. For every clock it lists the clock pins of
+the registers and macros in three groups, and then all of them:
+
+.. table:: Groups of clock sinks
+
+   ========= ===============================================================
+   group     sinks
+   ========= ===============================================================
+   ungated   flops whose clock comes from the port through buffers only
+   gated     flops behind one of the cloned delay-line clock gates
+   macro     clock pins of the memories
+   all       every sink of the clock, the row that is judged
+   ========= ===============================================================
+
+Latency is the late arrival of the rising clock edge at a sink, counted
+from the block's clock pin. The columns give the smallest, mean and largest
+latency of the group, and skew is largest minus smallest. The insertion
+limit is held against the largest latency of the ``all`` row and the skew
+limit against its skew, so a macro or a gated flop that sits apart from the
+rest counts against the clock. The gated and ungated rows show which part
+of the tree a miss comes from. The neighbours balance to the mean of the
+``all`` row of ``func`` at each corner.
+
+``gray_buses_MODE_CORNER.rpt`` has one row for each bit of each bus: the
+write pointer of lane N (``u_laneN.wr_gray_q`` to
+``u_laneN.u_rd_sync.stage1_q``) and its read pointer (``u_laneN.rd_gray_q``
+to ``u_laneN.u_wr_sync.stage1_q``). The delay runs from the clock pin of the
+source flop to the D pin of the first synchronizer stage, so it holds the
+clock-to-output time and the wire but no clock latency, as the crossing's
+``set_max_delay -ignore_clock_latency`` does. ``delay`` is the late figure,
+``early`` the early one. The bit-to-bit skew of a bus is the spread of the
+six late delays. ``check_gray_buses.py`` prints one line a bus with its
+smallest and largest delay and its skew.
+
+Other checks
+------------
+
+``check_slvt.py`` counts the standard-cell instances in the layout's DEF by
+threshold flavour. Tap, filler and decap cells carry no logic and are left
+out, and so are the macros. It prints the count and share of RVT, LVT and
+SLVT.
+
+``scan-shift`` writes the netlist of the layout's database, builds it in
+Verilator with ``tb/scan_shift_tb.sv``, and shifts a pseudo-random stream
+into all 16 chains at once with ``scan_en`` high and all five clocks on one
+100 MHz tester clock. The chain lengths come from the stitch report
+(``build/pnr/scan_chains.txt``). Each SDFH link inverts, so a bit leaves a
+chain of odd length inverted. After the chain has filled, every bit at
+``scan_out`` is compared with the bit shifted in one chain length earlier,
+so a chain that is one flop short or long, broken or crossed with another
+fails. The combinational cells take the kit's models, with LVT and SLVT
+copies renamed under ``build/checks/scan/cells/``. The scan flops and clock
+gates take ``tb/asap7_seq_models.v``, because Verilator evaluates the kit's
+sequential primitives one after another within an edge, and a whole chain
+then shifts through in one clock.
+
+``reset-xcheck`` runs ``tb/reset_xcheck_tb.sv`` on the RTL in the
+four-state simulator. Every reset pin is held low for 20 core cycles, above
+the minimum length, and then released. From the fourth core cycle after
+the pins fall, when the reset has passed its synchronizer, ``cmd_ready``,
+``res_valid``, ``res_first`` and ``res_last`` must be 0 or 1 at every
+core clock edge. After the reset a register read, a register write and a
+second read must each be taken, and two reply packets must leave.
+
+Failing inputs
+--------------
+
+Each check has been seen to fail on one of these inputs.
+
+.. table:: Failing inputs
+
+   ================= ================================================================================
+   check             command
+   ================= ================================================================================
+   clock latency     ``python3 scripts/check_clock_latency.py tests/cases/clock_latency_bad/*.rpt
+                     --core-insertion 350 --lane-insertion 200 --skew 80``
+   Gray buses        ``python3 scripts/check_gray_buses.py tests/cases/gray_buses_bad/*.rpt --delay 700
+                     --skew 150``
+   SLVT share        ``python3 scripts/check_slvt.py tests/cases/slvt_bad/slvt_bad.def --limit 32``
+   scan shift        ``make scan-shift CHECK_CHAINS=tests/cases/scan_shift_bad/scan_chains.txt``
+                     (chain 9 listed one flop short)
+   reset             ``make reset-xcheck XCHECK_PLUSARGS=+no_reset`` (the reset pins never fall)
+   floorplan         ``python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk``
+   ================= ================================================================================
