@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place eqcheck eqcheck-synth early early-synth ci check-targets signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds images equivalence equivalence-synth early early-synth ci check-targets signoff clean FORCE
 all: place
 
 # Content stamps
@@ -40,7 +40,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Each flow script loads the database of the stage before it and saves its
 # own as build/pnr/STAGE.odb and .def. The list gives script and stage in order.
 LAYOUT_STAGES := floorplan:1_floorplan macros:2_macros pins:3_pins scan_insert:4_scan \
-  pdn:5_pdn global_place:6_global scan_stitch:7_stitch place:8_place
+  pdn:5_pdn global_place:6_global scan_stitch:7_stitch place:8_place \
+  cts:9_cts route:10_route finish:11_final
 LAYOUT_COMMON := flow/settings.tcl flow/config.mk $(CONSTRAINTS)
 
 stage_script = $(word 1,$(subst :, ,$(1)))
@@ -63,6 +64,38 @@ $(foreach stage,$(LAYOUT_STAGES),\
 
 floorplan: build/pnr/5_pdn.odb
 place: build/pnr/8_place.odb
+cts: build/pnr/9_cts.odb
+route: build/pnr/10_route.odb
+final: build/pnr/final.def
+
+# The last stage writes the final database and DEF beside its own.
+build/pnr/final.def build/pnr/final.odb: build/pnr/11_final.odb ;
+
+# GDS and pictures
+# KLayout merges the kit's cell layouts into the routed DEF. The macros have
+# LEF views only, so their cells stay empty. OpenROAD draws the pictures, the
+# congestion map from a global route of its own on the stage's placement.
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+GDS := build/gds/$(TOP).gds
+IMAGES := build/pnr/images/final.png build/pnr/images/congestion.png
+DRAW = QT_QPA_PLATFORM=offscreen NUM_CORES=$(LAYOUT_THREADS) openroad -exit -no_init flow/image.tcl
+
+gds: $(GDS)
+images: $(IMAGES)
+
+$(GDS): build/pnr/final.def flow/gds.py flow/config.mk
+	@mkdir -p $(@D)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd config=flow/config.mk > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+build/pnr/images/final.png: build/pnr/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ $(DRAW) > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+
+build/pnr/images/congestion.png: build/pnr/10_route.odb flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=build/pnr/10_global.def IMAGE_CONGESTION=1 IMAGE_FILE=$@ $(DRAW) > $(@:.png=.log) 2>&1 \
+	  || { tail -20 $(@:.png=.log); exit 1; }
 
 # Equivalence with the RTL
 # The placed netlist is the last one of the CI flow; the synthesized one is
@@ -72,10 +105,10 @@ PLACED_NETLIST := build/pnr/8_place.v
 build/pnr/%.v: build/pnr/%.odb
 	$(call layout_netlist,$<,$@)
 
-eqcheck: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(PROVE_EQUIVALENCE) $(PLACED_NETLIST) build/equivalence/placed build/synth/stages $(RTL)
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	$(PROVE_EQUIVALENCE) $(SYNTH_NETLIST) build/equivalence/synth build/synth/stages $(RTL)
 
 # Early sign-off of the constraints on the placed design
@@ -90,18 +123,24 @@ early-synth: $(SYNTH_NETLIST)
 ci:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
-	$(MAKE) place && $(MAKE) -k check-targets eqcheck early || status=1; \
+	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
 	exit $$status
 
 check-targets: build/pnr/8_place.odb
 	python3 scripts/check_floorplan.py --floorplan build/pnr/4_scan.def --placed build/pnr/8_place.def
 
 # Sign-off of the finished layout
-# The routed DEF and the GDS are the last layout stages' outputs.
+# The routed DEF and the GDS are the last layout stages' outputs. The
+# project's own checks run after the command, also when it fails.
+include checks.mk
+
 signoff: $(SYNTH_NETLIST) build/pnr/final.def build/gds/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/equivalence build/stamps
+	rm -rf build/synth build/pnr build/gds build/equivalence build/stamps
 
 FORCE:

@@ -102,6 +102,12 @@ abuts the west bank column, whose edge has no pins, and the west column
 stands 20 um further west. That 20 um window channel faces the pins of the
 east memories and is where the despread of chains 1 and 3 can sit.
 
+Each column then moves west by whole sites, at most 0.378 um, until its pin
+edge lies on an M5 track. The router reaches a window pin with a via from
+M5, and where the pin edge is off the tracks that via lands on the pin's
+centre, so its M4 patch touches the memory's own supply stripe 24 nm away.
+The east column therefore stands 0.334 um clear of the bank column.
+
 Every macro sits flush with a core edge or with another macro, or leaves at
 least 16 um of row beside it. Rows keep 2 um from every macro (the halo),
 so the shortest row piece beside a macro is 16 um and gets its own taps.

@@ -61,8 +61,10 @@ the registers and macros in three groups, and then all of them:
    ========= ===============================================================
 
 Latency is the late arrival of the rising clock edge at a sink, counted
-from the block's clock pin. The columns give the smallest, mean and largest
-latency of the group, and skew is largest minus smallest. The insertion
+from the block's clock pin. The columns give the number of sinks, the
+number that the rising edge does not reach (``unclocked``), and the
+smallest, mean and largest latency of the others. Skew is largest minus
+smallest. An unclocked sink cannot be measured, so it fails the check. The insertion
 limit is held against the largest latency of the ``all`` row and the skew
 limit against its skew, so a macro or a gated flop that sits apart from the
 rest counts against the clock. The gated and ungated rows show which part

@@ -46,13 +46,26 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Port buffers, added ahead of the clock tree
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 # Clock tree
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 60
 export CTS_MAX_SLEW = 60
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # Timing repair (ps)
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+
+# Routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Largest setup miss (ps) on global routes that goes on to detailed routing
+export GLOBAL_ROUTE_SETUP_MISS = 30
+
+# Fill, largest first
+export FILL_SIZES = FILLER FILLERxp5

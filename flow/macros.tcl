@@ -40,6 +40,25 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
+# Pin edge on an M5 track
+# The router reaches a window pin by a via from M5. With the pin edge off the
+# M5 tracks that via sits on the pin's centre, and its M4 patch touches the
+# macro's own supply stripe 24 nm away, at every pin of the column. A column
+# therefore moves west by whole sites until its edge lies on a track.
+proc snap_to_track {x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set site [expr {round(0.054 * $dbu)}]
+  set position [expr {round($x * $dbu)}]
+  while {($position - $origin) % $step != 0} {
+    set position [expr {$position - $site}]
+  }
+  return [expr {$position / double($dbu)}]
+}
+
 proc stripe_top {lane} {
   global core_top stripe_rows row_height
   return [expr {$core_top - $lane * $stripe_rows * $row_height}]
@@ -76,12 +95,12 @@ place_macro -macro_name [[dict get $banks 3] getName] -location [list $bank_east
 # Window memories
 # Two staggered columns, chains 0 and 2 in the west one and 1 and 3 in the
 # east one, each centred on its chain's stripe where the core allows. The
-# east column abuts the west bank column, whose pinless edge faces it, so
-# no short rows are left between them. Pins face west.
+# east column stands against the west bank column, whose pinless edge faces
+# it, so no rows are left between them. Pins face west.
 set windows [macros_of fakeregfile_128x64]
 lassign [size_of [dict get $windows 0]] window_width window_height
-set column(1) [snap_down [expr {$bank_west - $window_width}] 0.054]
-set column(0) [snap_down [expr {$column(1) - $::env(WINDOW_CHANNEL) - $window_width}] 0.054]
+set column(1) [snap_to_track [snap_down [expr {$bank_west - $window_width}] 0.054]]
+set column(0) [snap_to_track [snap_down [expr {$column(1) - $::env(WINDOW_CHANNEL) - $window_width}] 0.054]]
 dict for {chain inst} $windows {
   set centre [expr {[stripe_top $chain] - $stripe_rows * $row_height / 2.0}]
   set y [expr {$centre - $window_height / 2.0}]

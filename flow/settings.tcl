@@ -165,3 +165,39 @@ proc core_box {} {
   return [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
                [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 }
+
+# Buffer tree of an input port: its nets and the buffers and inverters on them
+proc port_tree {port} {
+  set nets {}
+  set cells {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+# Setup repair leaves the trees of the static and asynchronous inputs alone.
+# Working on a failing reset path, it once rebuilt the scan_en tree and strung
+# it across the die (785 ps of slew at the SE pins).
+proc hold_port_trees {ports value} {
+  foreach port $ports {
+    lassign [port_tree $port] nets cells
+    foreach object [concat $nets $cells] {
+      $object setDoNotTouch $value
+    }
+  }
+}

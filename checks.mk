@@ -1,0 +1,114 @@
+# Foxglove-BRP own checks, for the targets that the sign-off command does not measure
+
+CHECKS := build/checks
+
+# Layout under test
+# The routed layout by default. Any stage from the clock tree on can be
+# named instead (make own-checks CHECK_DEF=build/pnr/9_cts.def). Its ODB
+# gives the netlist, and a SPEF beside it is read when there is one.
+CHECK_DEF ?= build/pnr/final.def
+CHECK_ODB ?= $(CHECK_DEF:.def=.odb)
+CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
+CHECK_CHAINS ?= build/pnr/scan_chains.txt
+
+# Limits of the specification
+CORE_INSERTION_PS := 350
+LANE_INSERTION_PS := 200
+CLOCK_SKEW_PS := 80
+GRAY_DELAY_PS := 700
+GRAY_SKEW_PS := 150
+SLVT_PERCENT := 32
+
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+CHECK_THREADS ?= 4
+TIMING_REPORTS := $(CHECKS)/timing
+CLOCK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(TIMING_REPORTS)/clock_latency_$(mode)_$(corner).rpt))
+GRAY_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(TIMING_REPORTS)/gray_buses_$(mode)_$(corner).rpt))
+
+OWN_CHECKS := clock-latency gray-buses slvt-share check-targets scan-shift reset-xcheck
+
+.PHONY: own-checks timing-reports clock-latency gray-buses slvt-share scan-shift reset-xcheck
+
+# Every check runs, so that one pass shows all that fails.
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Timing sessions, one for each mode and corner
+# The sessions rerun when the layout, its name, the script or the
+# constraints change, so that the clock and Gray checks share one set.
+STAMP_FILES_timing_checks = $(CHECK_DEF) $(CHECK_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS)
+STAMP_TEXT_timing_checks = $(CHECK_DEF) $(CHECK_SPEF)
+
+timing-reports: $(TIMING_REPORTS)/sessions.done
+
+$(TIMING_REPORTS)/sessions.done: $(STAMPS)/timing_checks.sum
+	@mkdir -p $(@D)
+	rm -f $@ $(CLOCK_REPORTS) $(GRAY_REPORTS)
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) MODE=$$mode CORNER=$$corner REPORT_DIR=$(@D) \
+	      NUM_CORES=$(CHECK_THREADS) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/timing_targets.tcl \
+	      > $(@D)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(@D)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	touch $@
+
+clock-latency: timing-reports
+	python3 scripts/check_clock_latency.py $(CLOCK_REPORTS) \
+	  --core-insertion $(CORE_INSERTION_PS) --lane-insertion $(LANE_INSERTION_PS) --skew $(CLOCK_SKEW_PS)
+
+gray-buses: timing-reports
+	python3 scripts/check_gray_buses.py $(GRAY_REPORTS) --delay $(GRAY_DELAY_PS) --skew $(GRAY_SKEW_PS)
+
+slvt-share:
+	python3 scripts/check_slvt.py $(CHECK_DEF) --limit $(SLVT_PERCENT)
+
+# Scan shift through every chain of the layout's netlist
+# The kit's combinational models come in RVT only, so copies renamed to the
+# LVT and SLVT cells are made under the build folder. Flops and clock gates
+# take the project's own models (tb/asap7_seq_models.v), because Verilator
+# evaluates the kit's sequential primitives in order within one edge.
+SCAN_DIR := $(CHECKS)/scan
+KIT_MODELS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+KIT_COMBINATIONAL := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
+
+scan-shift:
+	@test -f $(CHECK_ODB) || { echo "scan-shift: $(CHECK_ODB) not found"; exit 1; }
+	@test -f $(CHECK_CHAINS) || { echo "scan-shift: $(CHECK_CHAINS) not found"; exit 1; }
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)/cells
+	$(call layout_netlist,$(CHECK_ODB),$(SCAN_DIR)/netlist.v)
+	awk '/^chain / { printf "@%x %x\n", $$2, $$4 }' $(CHECK_CHAINS) > $(SCAN_DIR)/lengths.hex
+	for flavour in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS)/empty.v > $(SCAN_DIR)/cells/empty_$$flavour.v; \
+	  for file in $(KIT_COMBINATIONAL); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS)/asap7sc7p5t_$$file.v \
+	      > $(SCAN_DIR)/cells/$${file}_$$flavour.v; \
+	  done; \
+	done
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	  --top-module scan_shift_tb --Mdir $(SCAN_DIR)/obj \
+	  $(foreach file,$(KIT_COMBINATIONAL),$(KIT_MODELS)/asap7sc7p5t_$(file).v) $(KIT_MODELS)/empty.v \
+	  $(SCAN_DIR)/cells/*.v tb/asap7_seq_models.v models/*.v $(SCAN_DIR)/netlist.v tb/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/build.log 2>&1 || { grep -m 20 %Error $(SCAN_DIR)/build.log; exit 1; }
+	$(SCAN_DIR)/obj/Vscan_shift_tb +lengths=$(SCAN_DIR)/lengths.hex > $(SCAN_DIR)/run.log 2>&1 \
+	  || { grep -v '^-' $(SCAN_DIR)/run.log | tail -20; exit 1; }
+	grep -v '^-' $(SCAN_DIR)/run.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/run.log
+
+# Four-state simulation of the RTL from reset
+# The clock gate is the kit's own cell, so its model comes from the kit.
+XCHECK_DIR := $(CHECKS)/xcheck
+XCHECK_PLUSARGS ?=
+
+reset-xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(SIMULATE) $(RTL) models/*.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_xcheck_tb.sv \
+	  --top reset_xcheck_tb $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/run.log 2>&1 \
+	  || { grep XCHECK $(XCHECK_DIR)/run.log | head -20; exit 1; }
+	grep XCHECK $(XCHECK_DIR)/run.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log

@@ -33,7 +33,7 @@ still open; `signoff/pending` lists every open item with its figure.
 | mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 92a0992 |
 | utilization at the floorplan | 54% | 53.99% | `make place`, commit 92a0992 |
 | setup slack after placement, SS, ideal clocks | within 5% of the period | +8.9 ps | `make place`, commit 92a0992 |
-| equivalence of the placed netlist with the RTL | proved | proved | `make eqcheck`, commit 92a0992 |
+| equivalence of the placed netlist with the RTL | proved | proved | `make equivalence`, commit 92a0992 |
 | setup and hold, both modes, SS and FF | met | not run | needs the routed layout |
 | clock insertion (core, lanes) | 350 ps, 200 ps | not run | needs the clock trees |
 | clock skew | 80 ps | not run | needs the clock trees |
