@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place cts route final gds images equivalence equivalence-synth early early-synth ci check-targets signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds images doc-image equivalence equivalence-synth early early-synth ci check-targets signoff clean FORCE
 all: place
 
 # Content stamps
@@ -82,6 +82,12 @@ DRAW = QT_QPA_PLATFORM=offscreen NUM_CORES=$(LAYOUT_THREADS) openroad -exit -no_
 
 gds: $(GDS)
 images: $(IMAGES)
+
+# The README's picture, committed; remake it with make doc-image
+doc-image: build/pnr/final.def flow/image.tcl
+	@mkdir -p build/pnr/images doc/images
+	IMAGE_DEF=$< IMAGE_FILE=build/pnr/images/plain.png IMAGE_PLAIN=1 $(DRAW) > build/pnr/images/doc.log 2>&1
+	convert build/pnr/images/plain.png -resize 760x -colors 64 doc/images/layout.png
 
 $(GDS): build/pnr/final.def flow/gds.py flow/config.mk
 	@mkdir -p $(@D)

@@ -7,13 +7,22 @@ read_libraries
 read_def $::env(IMAGE_DEF)
 file mkdir [file dirname $::env(IMAGE_FILE)]
 
-# About 1,600 pixels across the die
+# About 1,600 pixels across the die, or IMAGE_PIXELS
+set pixels 1600
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set pixels $::env(IMAGE_PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 1600.0}]
+set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / double($pixels)}]
 
 set options {}
 lappend options -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}
 lappend options -display_option {{Instances/Physical/*} false}
+
+# The document's picture shows cells and macros only, which keeps it small.
+if {[info exists ::env(IMAGE_PLAIN)] && $::env(IMAGE_PLAIN)} {
+  lappend options -display_option {{Nets/*} false}
+}
 
 if {[info exists ::env(IMAGE_CONGESTION)] && $::env(IMAGE_CONGESTION)} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -9,7 +9,9 @@ keeps the two strongest taps of each transmit-receive pair, and ranks up to
 eight leave as one result packet per training sequence. It is one flat block
 in ASAP7 at 1.0 GHz, with 12 SRAM macros and about 63,000 placed cells.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout, cells and macros](doc/images/layout.png)
+
+(Drawn from the routed layout by `make doc-image`.)
 
 The specification is in [doc/specification.rst](doc/specification.rst), what
 the ports and registers do in [doc/interface.rst](doc/interface.rst), the
