@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slacks are at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and the specification's uncertainty; before the
-clock tree they are by ideal clocks. Area is the standard-cell area without
+clock tree they are by ideal clocks, and the sign-off rows give the worst
+over both modes and all corners. Area is the standard-cell area without
 macros. The records beside this file give the paths and the reasoning.
 
 .. table:: Runs
@@ -14,6 +15,9 @@ macros. The records beside this file give the paths and the reasoning.
    2026-12-24   d802b3c synthesis, W = 10   -75.2     -4,780    not timed n/a      n/a   10,429       ``synthesis.rst``
    2026-12-24   92a0992 synthesis, W = 8    -122.8    -13,166   not timed n/a      n/a   9,512        ``synthesis.rst``
    2026-12-24   92a0992 placement, W = 8    +8.9      0         -9.2      n/a      n/a   11,031       this file
+   2026-12-24   92a0992 route (first)       -113.6    -419      +10.0     0        536   n/a          ``layout.rst``
+   2026-12-24   92a0992 routed, sign-off    -1,585    -11,930   +6.8      0        0     11,414       ``layout.rst``
+   2026-12-24   dc7ab06 routed, sign-off    +35.1     0         +7.8      0        0     11,389       ``layout.rst``
    ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8
