@@ -320,3 +320,13 @@ throughput and the latency do not depend on it. The first synthesis gave
 that size (synthesis record in ``runs/``). The window word, the
 correlator stages and the despread sum follow it; the bank word and the
 ranking do not.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+and the outline stays as frozen: a core of 212.922 x 133.11 um (3,943
+sites by 493 rows) in a die of 215.082 x 135.27 um (29,094 um2), sized at
+54% utilization on the synthesized netlist at ``W = 8`` with scan flops and
+macros.

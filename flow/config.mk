@@ -11,6 +11,10 @@ export MACROS = fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
+# Frozen outline (RTL freeze): 54% of the synthesized netlist at W = 8 with
+# scan flops and macros, snapped to 3,943 sites and 493 rows
+export CORE_WIDTH = 212.922
+export CORE_HEIGHT = 133.11
 export PLACE_SITE = asap7sc7p5t
 
 # Regions, as shares of the core width
@@ -32,7 +36,7 @@ export LANE_PIN_PITCH = 0.384
 # Power grid
 export TAP_DISTANCE = 25
 export PDN_M9_WIDTH = 0.36
-export PDN_M9_PITCH = 20.0
+export PDN_M9_PITCH = 10.0
 export PDN_MACRO_M9_WIDTH = 0.36
 export PDN_MACRO_M9_PITCH = 1.5
 export PDN_CUT_PITCH = 0.114

@@ -45,6 +45,17 @@ set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATIO
 set width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($core_area / $width / $row_height) * $row_height}]
+
+# The outline is frozen with the RTL. The sizes computed above must still
+# land on it, so a netlist that drifts from the frozen area shows here.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  if {abs($width - $::env(CORE_WIDTH)) > 2.0 || abs($height - $::env(CORE_HEIGHT)) > 2.0} {
+    puts [format "floorplan: note: the netlist asks for %.2f x %.2f um, the frozen core is %s x %s um" \
+      $width $height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+  }
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 
 initialize_floorplan -site $::env(PLACE_SITE) \
