@@ -154,7 +154,7 @@ carry nothing but the stacks.
    item                 value
    ==================== ============================================================================
    rails                M1 and M2, 0.018 um, on every row boundary
-   M9 straps over logic 0.36 um wide, one of each net every 20 um, VDD and VSS 10 um apart
+   M9 straps over logic 0.36 um wide, one of each net every 10 um, VDD and VSS 5 um apart
    M9 straps over       0.36 um wide, VDD and VSS alternating every 1.5 um across the whole
    macro columns        column, for as long as the core is tall
    extra straps         one of each net in every row piece between macros that the above miss
@@ -172,7 +172,10 @@ The macros' supply pins are M4 stripes across their whole width, which only
 an M9 strap crossing them can reach while M3 to M7 stay free of power. The
 1.5 um pattern puts at least two straps over even the 6.08 um elastic
 buffer. We first used a 3 um pattern, and the drop estimate at the buffers
-then reached 4.5%.
+then reached 4.5%. Over logic, straps of each net every 20 um gave 3.4% and
+3.7% of static drop at sign-off, most of it along the M1 and M2 rails
+between stacks; at 10 um the drop is 2.0% per rail (run record, Whole
+sign-off runs).
 
 M8 stays free of power. An M8 strap blocks the M2 to M9 stacks of every rail
 beneath it, so those rails must join the strap instead, and at the ends of

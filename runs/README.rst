@@ -18,6 +18,8 @@ macros. The records beside this file give the paths and the reasoning.
    2026-12-24   92a0992 route (first)       -113.6    -419      +10.0     0        536   n/a          ``layout.rst``
    2026-12-24   92a0992 routed, sign-off    -1,585    -11,930   +6.8      0        0     11,414       ``layout.rst``
    2026-12-24   dc7ab06 routed, sign-off    +35.1     0         +7.8      0        0     11,389       ``layout.rst``
+   2026-12-24   dc7ab06 whole sign-off      +35.1     0         +7.8      0        0     11,389       ``signoff.rst``
+   2026-12-24   f55c899 whole sign-off      +28.3     0         +7.4      0        0     11,404       ``signoff.rst``
    ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

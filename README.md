@@ -7,7 +7,7 @@ and Gb128, separates up to four transmit chains with an orthogonal cover,
 keeps the two strongest taps of each transmit-receive pair, and ranks up to
 64 candidates by the weakest per-stream SINR of their 4x4 channel. The best
 eight leave as one result packet per training sequence. It is one flat block
-in ASAP7 at 1.0 GHz, with 12 SRAM macros and about 63,000 placed cells.
+in ASAP7 at 1.0 GHz, with 12 SRAM macros and about 66,000 placed cells.
 
 ![Routed layout, cells and macros](doc/images/layout.png)
 
@@ -15,45 +15,69 @@ in ASAP7 at 1.0 GHz, with 12 SRAM macros and about 63,000 placed cells.
 
 The specification is in [doc/specification.rst](doc/specification.rst), what
 the ports and registers do in [doc/interface.rst](doc/interface.rst), the
-floorplan in [doc/floorplan.rst](doc/floorplan.rst) and the design review in
-[doc/design_review.rst](doc/design_review.rst). The run records are in
-[runs/](runs/).
+floorplan in [doc/floorplan.rst](doc/floorplan.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst) and the project's own
+sign-off scripts in [doc/signoff.rst](doc/signoff.rst). The run records are
+in [runs/](runs/).
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement are complete, and the placed design meets timing at the slow corner
-with ideal clocks. Clock trees, routing, the GDS and a full sign-off run are
-still open; `signoff/pending` lists every open item with its figure.
+The RTL is frozen at the commit that added this sentence; the outline is
+frozen with it (core 212.922 x 133.11 um, die 215.082 x 135.27 um). A later
+RTL change needs a reason from a report, a review or a failing test.
+
+The whole sign-off run gives **SIGNOFF PASS** at both corners and in both
+modes, and every one of the project's own sign-off scripts passes (run
+and commit below). One item of the hand-off sheet is not met as written:
+power sits on M9 alone, not on M8 and M9 (listed below and in
+`signoff/pending`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| subfield spacing at line rate | 291 ns | 290.9 ns | bench run `workload`, commit 92a0992 |
-| latency, last TRN sample to last list beat | 200 cycles | 143 cycles | bench run `workload`, commit 92a0992 |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, commit 92a0992 |
-| coverage (lines, branches) | 90% | pass | `signoff --only coverage`, commit 92a0992 |
-| mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | `signoff --only mutants`, commit 92a0992 |
-| utilization at the floorplan | 54% | 53.99% | `make place`, commit 92a0992 |
-| setup slack after placement, SS, ideal clocks | within 5% of the period | +8.9 ps | `make place`, commit 92a0992 |
-| equivalence of the placed netlist with the RTL | proved | proved | `make equivalence`, commit 92a0992 |
-| setup and hold, both modes, SS and FF | met | not run | needs the routed layout |
-| clock insertion (core, lanes) | 350 ps, 200 ps | not run | needs the clock trees |
-| clock skew | 80 ps | not run | needs the clock trees |
-| Gray bus delay and bit-to-bit skew | 700 ps, 150 ps | not run | needs the routed layout |
-| SLVT share of cells | 32% | not run | |
-| static IR drop per rail | 3% | not run | |
+| subfield spacing at line rate | 291 ns | 290.9 ns | bench run `workload` |
+| latency, last TRN sample to last list beat | 200 cycles | 143 cycles | bench run `workload` |
+| bench runs, RTL and both netlists | all pass | 12 of 12 | sign-off `bench`, `gatesim` |
+| coverage of lines and branches | 90% | pass | sign-off `coverage` |
+| mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off `mutants` |
+| setup slack, func and shift, SS to FF | 0 | +28.3 ps (func, SS) | sign-off `slack` |
+| hold slack, func and shift, SS to FF | 0 | +7.4 ps (FF) | sign-off `slack` |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 267 ps, 58 ps | own `clock-latency` |
+| lane clock insertion and skew, SS | 200 ps, 80 ps | 81 ps, 6 ps | own `clock-latency` |
+| Gray bus delay and bit-to-bit skew, SS | 700 ps, 150 ps | 173 ps, 30 ps | own `gray-buses` |
+| SLVT share of cells | 32% | 4.6% | own `slvt-share` |
+| static IR drop, VDD and VSS | 3% | 2.0%, 2.1% | sign-off `ir` |
+| utilization at the floorplan | 54% | 53.99% | own `check-targets` |
+| scan chains flushed | 16 | 16 | own `scan-shift` |
+| control outputs known after reset | none unknown | pass | own `reset-xcheck` |
+| router violations, DRC, LVS | 0 | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+
+Figures come from the whole sign-off run `signoff run
+signoff/foxglove_brp.toml -j 8 --record` and `make own-checks` on the
+layout of commit f55c899 (sign-off figures recorded in `runs/signoff.csv`;
+record in `runs/signoff.rst`). Macro timing, power and IR drop rest on the
+SRAMs' typical-only models, so they are estimates. What is still open, or
+departs from the hand-off sheet, is listed in `signoff/pending` and below:
+
+- The power grid has straps on M9 only, not on M8 and M9 as the hand-off
+  sheet asks: M8 straps blocked the via stacks to the rails beside the
+  macros (doc/floorplan.rst). Static drop is 2.0% per rail with M9 alone.
+- The Golay pair is generated by the 802.11ad delay and weight vectors but
+  has not been compared with the standard's printed tables.
+- Two mutants survive that no legal input reaches (tests/README.rst).
 
 ## Building and testing
 
-The project needs the `signoff` command, Verilator, OpenROAD and KLayout,
-and the team's synthesis, layout, simulation and equivalence tools, which
-[tools/](tools/README.rst) names with their versions and the step each one
-runs. From a clean checkout:
+The project needs the `signoff` command, Verilator, OpenROAD, KLayout and
+ImageMagick, and the team's synthesis, layout, simulation and equivalence
+tools, which [tools/](tools/README.rst) names with their versions and the
+step each one runs. From a clean checkout:
 
-    make ci          # the test command: sign-off's function checks, the flow
-                     # through placement, equivalence and the floorplan check
-    make place       # synthesis and the layout flow through placement
-    make signoff     # every stage to GDS and the whole sign-off run
+    make ci          # the test command: sign-off's function checks with
+                     # coverage and mutants, the flow through placement,
+                     # equivalence, early sign-off and the floorplan check
+    make gds         # synthesis and the layout flow to the GDS
+    make signoff     # every stage, the whole sign-off run and own checks
 
 `.ci/run` installs what CI needs and calls `make ci`. The build folder is
-`build/`, which may be a link to a cache folder.
+`build/`, which may be a link to a cache folder. The flow is repeatable: a
+clean checkout rebuilt the same netlist and final DEF byte for byte.
