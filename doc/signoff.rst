@@ -42,7 +42,11 @@ Clock latency and Gray buses
 (``func``, ``shift``) and corner (slow SS, fast FF). It reads the layout's
 DEF, the SPEF beside it when there is one (else it estimates the wires from
 the placement), and the mode's constraints with ``::clock_tree_built`` set,
-so the clocks are propagated with the constraints' 5% derates. Each session
+so the clocks are propagated with the constraints' 5% derates. In
+``shift`` the session frees ``scan_en`` again after reading the
+constraints: with the ICG's test enable held at 1 the timer passes no rising
+edge through the gate and would leave every gated flop unclocked, while the
+clock path is the same cells and wires in both modes. Each session
 writes two reports to ``build/checks/timing/``.
 
 ``clock_latency_MODE_CORNER.rpt`` is also the clock-latency report that

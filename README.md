@@ -51,7 +51,8 @@ power sits on M9 alone, not on M8 and M9 (listed below and in
 | control outputs known after reset | none unknown | pass | own `reset-xcheck` |
 | router violations, DRC, LVS | 0 | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 
-Figures come from the whole sign-off run `signoff run
+The own clock and Gray figures were taken without a SPEF, with wires
+estimated from the placement. Figures come from the whole sign-off run `signoff run
 signoff/foxglove_brp.toml -j 8 --record` and `make own-checks` on the
 layout of commit f55c899 (sign-off figures recorded in `runs/signoff.csv`;
 record in `runs/signoff.rst`). Macro timing, power and IR drop rest on the
