@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place cts route final gds images doc-image equivalence equivalence-synth early early-synth ci check-targets signoff clean FORCE
+.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci check-targets signoff clean FORCE
 all: place
 
 # Content stamps
@@ -70,6 +70,16 @@ final: build/pnr/final.def
 
 # The last stage writes the final database and DEF beside its own.
 build/pnr/final.def build/pnr/final.odb: build/pnr/11_final.odb ;
+
+# Parasitics of the final database, one SPEF for every corner (the kit has
+# one set of extraction rules), beside the final DEF
+STAMP_FILES_extract = flow/extract.tcl flow/settings.tcl flow/config.mk build/pnr/11_final.odb
+STAMP_TEXT_extract = $(LAYOUT_VERSION)
+$(STAMPS)/extract.sum: build/pnr/11_final.odb
+build/pnr/final.spef: $(STAMPS)/extract.sum
+	$(LAYOUT) flow/extract.tcl > build/pnr/extract.log 2>&1 || { tail -20 build/pnr/extract.log; exit 1; }
+
+extract: build/pnr/final.spef
 
 # GDS and pictures
 # KLayout merges the kit's cell layouts into the routed DEF. The macros have
