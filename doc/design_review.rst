@@ -57,8 +57,11 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - Banks upright in two columns (MY, R0, R180, MX), pin edges facing a
        vertical channel of about 20 um, read data next to the horizontal
        gap, ranking in the cross.
-     - Macro placement script with check_placement; CI floorplan check of
-       orientations and pin sides; bank paths read at the first placement.
+     - ``make check-targets`` in CI checks each bank's orientation, the
+       edge it is flush with, the 20 um channel between the columns and
+       the gap between the pairs (all pass on the placed layout of commit
+       c773394). The bank read paths are timed by the whole sign-off of the
+       routed layout (setup +28.3 ps at commit f55c899).
    * - R5
      - With the delay lines gated by the core valid and the stage registers
        always advancing, every stage after a bubble held words shifted by
@@ -113,7 +116,9 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - medium
      - Outline from the synthesized netlist with scan flops and macros at
        54%.
-     - CI floorplan check of utilization at the floorplan.
+     - ``make check-targets`` in CI: 53.99% at the floorplan, within one
+       point of 54% (commit c773394). The outline is frozen at 212.922 x
+       133.11 um and the die area is a sign-off goal (at most 29,095 um2).
    * - R11
      - The plan ran the delay stages from 64 samples at input width down to
        1 at full width. No delay order with the 64-sample stage first
