@@ -3,6 +3,7 @@
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 4
 EQUIV_THREADS ?= 4
+SIM_THREADS ?= 4
 
 # Synthesis: OUT_DIR SOURCES..
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
@@ -15,6 +16,9 @@ LAYOUT = NUM_CORES=$(LAYOUT_THREADS) laypnr -exit
 
 # Four-state simulation: sources, then --top TOP
 SIMULATE = poppy sim
+
+# Gate netlist from X, specify blocks off: sources, then --top TOP
+SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIM_THREADS) --seed 1
 
 # Equivalence with the RTL: NETLIST WORK_DIR STAGES_DIR SOURCES..
 PROVE_EQUIVALENCE = EQUIV_THREADS=$(EQUIV_THREADS) tools/equivalence.sh
