@@ -68,13 +68,14 @@ slvt-share:
 	python3 scripts/check_slvt.py $(CHECK_DEF) --limit $(SLVT_PERCENT)
 
 # Scan shift through every chain of the layout's netlist
-# The kit's combinational models come in RVT only, so copies renamed to the
-# LVT and SLVT cells are made under the build folder. Flops and clock gates
-# take the project's own models (tb/asap7_seq_models.v), because Verilator
-# evaluates the kit's sequential primitives in order within one edge.
+# The kit's cell models come in RVT only, so copies renamed to the LVT and
+# SLVT cells are made under the build folder. The netlist runs from X in the
+# four-state simulator with the kit's own flops and clock gates. All model
+# files must go to the simulator as one compilation unit, because the flops'
+# primitives stand behind an ifdef and are defined by the first file only.
 SCAN_DIR := $(CHECKS)/scan
 KIT_MODELS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
-KIT_COMBINATIONAL := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
+KIT_CELLS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
 
 scan-shift:
 	@test -f $(CHECK_ODB) || { echo "scan-shift: $(CHECK_ODB) not found"; exit 1; }
@@ -83,21 +84,20 @@ scan-shift:
 	mkdir -p $(SCAN_DIR)/cells
 	$(call layout_netlist,$(CHECK_ODB),$(SCAN_DIR)/netlist.v)
 	awk '/^chain / { printf "@%x %x\n", $$2, $$4 }' $(CHECK_CHAINS) > $(SCAN_DIR)/lengths.hex
+
 	for flavour in L SL; do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS)/empty.v > $(SCAN_DIR)/cells/empty_$$flavour.v; \
-	  for file in $(KIT_COMBINATIONAL); do \
+	  for file in $(KIT_CELLS); do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS)/asap7sc7p5t_$$file.v \
 	      > $(SCAN_DIR)/cells/$${file}_$$flavour.v; \
 	  done; \
 	done
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
-	  --top-module scan_shift_tb --Mdir $(SCAN_DIR)/obj \
-	  $(foreach file,$(KIT_COMBINATIONAL),$(KIT_MODELS)/asap7sc7p5t_$(file).v) $(KIT_MODELS)/empty.v \
-	  $(SCAN_DIR)/cells/*.v tb/asap7_seq_models.v models/*.v $(SCAN_DIR)/netlist.v tb/scan_shift_tb.sv \
-	  > $(SCAN_DIR)/build.log 2>&1 || { grep -m 20 %Error $(SCAN_DIR)/build.log; exit 1; }
-	$(SCAN_DIR)/obj/Vscan_shift_tb +lengths=$(SCAN_DIR)/lengths.hex > $(SCAN_DIR)/run.log 2>&1 \
-	  || { grep -v '^-' $(SCAN_DIR)/run.log | tail -20; exit 1; }
-	grep -v '^-' $(SCAN_DIR)/run.log
+
+	$(SIMULATE_NETLIST) $(foreach file,$(KIT_CELLS),$(KIT_MODELS)/asap7sc7p5t_$(file).v) $(KIT_MODELS)/empty.v \
+	  $(SCAN_DIR)/cells/*.v models/*.v $(SCAN_DIR)/netlist.v tb/scan_shift_tb.sv \
+	  --top scan_shift_tb +lengths=$(SCAN_DIR)/lengths.hex > $(SCAN_DIR)/run.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/run.log; exit 1; }
+	cat $(SCAN_DIR)/run.log
 	grep -q '^SCAN PASS' $(SCAN_DIR)/run.log
 
 # Four-state simulation of the RTL from reset

@@ -94,19 +94,18 @@ threshold flavour. Tap, filler and decap cells carry no logic and are left
 out, and so are the macros. It prints the count and share of RVT, LVT and
 SLVT.
 
-``scan-shift`` writes the netlist of the layout's database, builds it in
-Verilator with ``tb/scan_shift_tb.sv``, and shifts a pseudo-random stream
-into all 16 chains at once with ``scan_en`` high and all five clocks on one
-100 MHz tester clock. The chain lengths come from the stitch report
-(``build/pnr/scan_chains.txt``). Each SDFH link inverts, so a bit leaves a
-chain of odd length inverted. After the chain has filled, every bit at
+``scan-shift`` writes the netlist of the layout's database, runs it in the
+four-state simulator with ``tb/scan_shift_tb.sv``, and shifts a
+pseudo-random stream into all 16 chains at once with ``scan_en`` high and
+all five clocks on one 100 MHz tester clock. The chain lengths come from the
+stitch report (``build/pnr/scan_chains.txt``). Each SDFH link inverts, so a
+bit leaves a chain of odd length inverted. After the chain has filled, every bit at
 ``scan_out`` is compared with the bit shifted in one chain length earlier,
 so a chain that is one flop short or long, broken or crossed with another
-fails. The combinational cells take the kit's models, with LVT and SLVT
-copies renamed under ``build/checks/scan/cells/``. The scan flops and clock
-gates take ``tb/asap7_seq_models.v``, because Verilator evaluates the kit's
-sequential primitives one after another within an edge, and a whole chain
-then shifts through in one clock.
+fails. Every cell takes the kit's own model, flops and clock gates
+included, with LVT and SLVT copies renamed under
+``build/checks/scan/cells/``. The specify blocks are off and no delays are
+annotated, so the shift runs at zero delay from flops that start at X.
 
 ``reset-xcheck`` runs ``tb/reset_xcheck_tb.sv`` on the RTL in the
 four-state simulator. Every reset pin is held low for 20 core cycles, above
