@@ -4,6 +4,7 @@ SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 4
 EQUIV_THREADS ?= 4
 SIM_THREADS ?= 4
+TIMING_THREADS ?= 4
 
 # Synthesis: OUT_DIR SOURCES..
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
@@ -13,6 +14,9 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # Layout: one stage script, run from the project root
 LAYOUT = NUM_CORES=$(LAYOUT_THREADS) laypnr -exit
+
+# Timing session of the own checks: one script, run from the project root
+TIME_SESSION = NUM_CORES=$(TIMING_THREADS) laypnr -exit -no_init -threads $(TIMING_THREADS)
 
 # Four-state simulation: sources, then --top TOP
 SIMULATE = poppy sim
