@@ -150,7 +150,7 @@ check-targets: build/pnr/8_place.odb
 # project's own checks run after the command, also when it fails.
 include checks.mk
 
-signoff: $(SYNTH_NETLIST) build/pnr/final.def build/gds/$(TOP).gds
+signoff: $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.spef build/gds/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -3,12 +3,15 @@
 CHECKS := build/checks
 
 # Layout under test
-# The routed layout by default. Any stage from the clock tree on can be
-# named instead (make own-checks CHECK_DEF=build/pnr/9_cts.def). Its ODB
-# gives the netlist, and a SPEF beside it is read when there is one.
+# The routed layout by default, timed on the SPEF beside it (make extract).
+# A stage from the clock tree to global routing can be named instead, with
+# its wires estimated from the placement
+# (make own-checks CHECK_DEF=build/pnr/9_cts.def CHECK_PARASITICS=placement).
+# The timing script refuses the estimate on a routed layout.
 CHECK_DEF ?= build/pnr/final.def
 CHECK_ODB ?= $(CHECK_DEF:.def=.odb)
-CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
+CHECK_PARASITICS ?= extracted
+CHECK_SPEF ?= $(CHECK_DEF:.def=.spef)
 CHECK_CHAINS ?= build/pnr/scan_chains.txt
 
 # Limits of the specification
@@ -37,32 +40,47 @@ own-checks:
 	exit $$status
 
 # Timing sessions, one for each mode and corner
-# The sessions rerun when the layout, its name, the script or the
-# constraints change, so that the clock and Gray checks share one set.
-STAMP_FILES_timing_checks = $(CHECK_DEF) $(CHECK_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS)
-STAMP_TEXT_timing_checks = $(CHECK_DEF) $(CHECK_SPEF)
+# The sessions rerun when the layout, its parasitics, the script, the
+# constraints or the tool change, so that the clock and Gray checks share
+# one set.
+TIMING_SPEF := $(if $(filter extracted,$(CHECK_PARASITICS)),$(CHECK_SPEF))
+STAMP_FILES_timing_checks = $(CHECK_DEF) $(TIMING_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS)
+STAMP_TEXT_timing_checks = $(CHECK_DEF) $(CHECK_PARASITICS) $(TIMING_SPEF) $(LAYOUT_VERSION)
 
 timing-reports: $(TIMING_REPORTS)/sessions.done
+
+.PHONY: timing-inputs
+timing-inputs:
+	@test -f $(CHECK_DEF) || { echo "timing-reports: $(CHECK_DEF) not found"; exit 1; }
+	@case "$(CHECK_PARASITICS)" in \
+	  extracted) test -f $(CHECK_SPEF) || { echo "timing-reports: $(CHECK_SPEF) not found (make extract writes it)"; exit 1; } ;; \
+	  placement) ;; \
+	  *) echo "timing-reports: CHECK_PARASITICS is extracted or placement, not $(CHECK_PARASITICS)"; exit 1 ;; \
+	esac
+
+$(STAMPS)/timing_checks.sum: | timing-inputs
 
 $(TIMING_REPORTS)/sessions.done: $(STAMPS)/timing_checks.sum
 	@mkdir -p $(@D)
 	rm -f $@ $(CLOCK_REPORTS) $(GRAY_REPORTS)
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
-	    DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) MODE=$$mode CORNER=$$corner REPORT_DIR=$(@D) \
-	      NUM_CORES=$(CHECK_THREADS) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/timing_targets.tcl \
-	      > $(@D)/$${mode}_$$corner.log 2>&1 \
+	    DEF=$(CHECK_DEF) SPEF=$(TIMING_SPEF) PARASITICS=$(CHECK_PARASITICS) MODE=$$mode CORNER=$$corner REPORT_DIR=$(@D) \
+	      $(TIME_SESSION) scripts/timing_targets.tcl > $(@D)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(@D)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	touch $@
 
+# The checks' tables are also the latency and Gray reports for the neighbours.
 clock-latency: timing-reports
 	python3 scripts/check_clock_latency.py $(CLOCK_REPORTS) \
-	  --core-insertion $(CORE_INSERTION_PS) --lane-insertion $(LANE_INSERTION_PS) --skew $(CLOCK_SKEW_PS)
+	  --core-insertion $(CORE_INSERTION_PS) --lane-insertion $(LANE_INSERTION_PS) --skew $(CLOCK_SKEW_PS) \
+	  | tee $(TIMING_REPORTS)/clock_latency.txt
 
 gray-buses: timing-reports
-	python3 scripts/check_gray_buses.py $(GRAY_REPORTS) --delay $(GRAY_DELAY_PS) --skew $(GRAY_SKEW_PS)
+	python3 scripts/check_gray_buses.py $(GRAY_REPORTS) --delay $(GRAY_DELAY_PS) --skew $(GRAY_SKEW_PS) \
+	  | tee $(TIMING_REPORTS)/gray_buses.txt
 
 slvt-share:
 	python3 scripts/check_slvt.py $(CHECK_DEF) --limit $(SLVT_PERCENT)

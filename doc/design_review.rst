@@ -35,8 +35,11 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - high
      - Gates cloned to clusters of at most 32 flops, each enabled by its
        stage's valid, so gated and ungated sinks see the same depth.
-     - First clock tree run on the placed netlist, latency script reporting
-       gated and ungated sinks apart (not run yet).
+     - ``make clock-latency`` on the routed layout with its SPEF (commit
+       c773394, ``runs/own_timing.rst``). At SS the ungated flops sit at
+       165.4 to 187.0 ps (skew 21.6 ps) and the gated ones at 168.3 to
+       186.9 ps (18.6 ps). At FF the ungated flops sit at 102.8 to 123.5 ps
+       (20.7 ps) and the gated ones at 104.3 to 120.0 ps (15.7 ps).
    * - R3
      - A missing, late or misaligned marker, or a lane reset, stopped
        lockstep reads while the other lanes kept filling, then resumed out

@@ -5,8 +5,17 @@ import argparse
 import re
 import sys
 
-CLOCKS = ["core_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3"]
-ROW = re.compile(r"^(\S+)\s+(ungated|gated|macro|all)\s+(\d+)\s+(\d+)\s+(-|-?[\d.]+)\s+(-|-?[\d.]+)\s+(-|-?[\d.]+)\s+(-|-?[\d.]+)$")
+GROUPS = ["registers", "ungated", "gated", "lane_in", "cmd_in", "cmd_out", "res_in", "res_out", "macro", "all"]
+LANE_GROUPS = ["registers", "lane_in", "macro", "all"]
+REQUIRED = {
+    "core_clk": ["registers", "ungated", "gated", "cmd_in", "cmd_out", "res_in", "res_out", "macro", "all"],
+    "lane_clk0": LANE_GROUPS,
+    "lane_clk1": LANE_GROUPS,
+    "lane_clk2": LANE_GROUPS,
+    "lane_clk3": LANE_GROUPS,
+}
+NUMBER = r"(-|-?[\d.]+)"
+ROW = re.compile(rf"^(\S+)\s+({'|'.join(GROUPS)})\s+(\d+)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")
 
 
 def read_report(path):
@@ -34,7 +43,8 @@ def main():
     args = parser.parse_args()
 
     failures = 0
-    print(f"{'report':<30} {'clock':<10} {'group':<8} {'sinks':>6} {'unclocked':>9} {'max ps':>8} {'skew ps':>8}  verdict")
+    print(f"{'report':<26} {'clock':<10} {'group':<9} {'sinks':>6} {'unclocked':>9} "
+          f"{'min ps':>7} {'mean ps':>7} {'max ps':>7} {'skew ps':>7}  verdict")
     for path in args.reports:
         try:
             rows = read_report(path)
@@ -43,13 +53,16 @@ def main():
             failures += 1
             continue
         name = path.rsplit("/", 1)[-1]
-        for clock in CLOCKS:
-            if (clock, "all") not in rows:
-                print(f"FAIL: {name}: no row for {clock}")
+        for clock in sorted({clock for clock, _ in rows} - set(REQUIRED)):
+            print(f"FAIL: {name}: sinks on {clock}, which is no clock of the block")
+            failures += 1
+        for clock, groups in REQUIRED.items():
+            missing = [group for group in groups if (clock, group) not in rows]
+            if missing:
+                print(f"FAIL: {name}: {clock} has no row for {', '.join(missing)}")
                 failures += 1
-                continue
             insertion_limit = args.core_insertion if clock == "core_clk" else args.lane_insertion
-            for group in ["ungated", "gated", "macro", "all"]:
+            for group in GROUPS:
                 if (clock, group) not in rows:
                     continue
                 sinks, unclocked, low, mean, high, skew = rows[(clock, group)]
@@ -65,7 +78,8 @@ def main():
                 verdict = "" if group != "all" else ("FAIL: " + ", ".join(over) if over else "pass")
                 if group == "all" and over:
                     failures += 1
-                print(f"{name:<30} {clock:<10} {group:<8} {sinks:>6} {unclocked:>9} {high:>8.1f} {skew:>8.1f}  {verdict}")
+                print(f"{name:<26} {clock:<10} {group:<9} {sinks:>6} {unclocked:>9} "
+                      f"{low:>7.1f} {mean:>7.1f} {high:>7.1f} {skew:>7.1f}  {verdict}")
 
     if failures:
         print(f"clock latency: {failures} failures")

@@ -1,6 +1,7 @@
 # Clock latency and Gray pointer bus timing of one mode at one corner
-# Environment: DEF, MODE (func or shift), CORNER (slow or fast), REPORT_DIR;
-# SPEF when the layout is routed; PLATFORM_DIR and NUM_CORES optional
+# Environment: DEF, MODE (func or shift), CORNER (slow or fast), REPORT_DIR,
+# SPEF; PARASITICS=placement in place of SPEF before routing; PLATFORM_DIR
+# and NUM_CORES optional
 
 foreach name {DEF MODE CORNER REPORT_DIR} {
   if {![info exists ::env($name)]} {
@@ -18,6 +19,27 @@ foreach file [list $def_file $sdc_file] {
     exit 1
   }
 }
+
+# Wires are extracted unless the layout is unrouted and estimation is asked for.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
+switch $parasitics {
+  extracted {
+    if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
+      puts "timing_targets: SPEF is not set, and the layout's wires must come from extraction"
+      exit 1
+    }
+    if {![file exists $::env(SPEF)]} {
+      puts "timing_targets: $::env(SPEF) not found"
+      exit 1
+    }
+  }
+  placement {}
+  default {
+    puts "timing_targets: PARASITICS is extracted or placement, not $parasitics"
+    exit 1
+  }
+}
+
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform $::env(PLATFORM_DIR)
 } else {
@@ -72,15 +94,21 @@ if {$mode eq "shift"} {
 }
 
 # Parasitics
-# A layout without a SPEF beside it has its wires estimated from the placement.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  if {![file exists $::env(SPEF)]} {
-    puts "timing_targets: $::env(SPEF) not found"
-    exit 1
-  }
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+if {$parasitics eq "extracted"} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } else {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed > 0} {
+    puts "timing_targets: $def_file has $routed routed nets, so its wires must come from its SPEF"
+    exit 1
+  }
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -144,56 +172,147 @@ proc gate_above {pin} {
   return $result
 }
 
+# Registers at the ports
+# The timer traces each interface from its ports: forward from the inputs
+# to the data pins that capture them, back from the outputs to the clock
+# pins that launch them. Buffers and logic on the way are crossed, and the
+# memories are left to their own group.
+proc port_registers {group ports direction} {
+  global interface macros
+  if {[llength $ports] == 0} {
+    puts "timing_targets: no ports for $group"
+    exit 1
+  }
+  if {$direction eq "input"} {
+    set pins [get_fanout -from $ports -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $ports -startpoints_only -flat]
+  }
+  set count 0
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $macros} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      set name [get_full_name $clock_pin]
+      if {![info exists interface($name)] || $group ni $interface($name)} {
+        lappend interface($name) $group
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    puts "timing_targets: no registers found for $group"
+    exit 1
+  }
+  return $count
+}
+
+foreach lane {0 1 2 3} {
+  port_registers lane_in [get_ports -quiet lane${lane}_*] input
+}
+foreach interface_name {cmd res} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" ${interface_name}_*]
+    port_registers ${interface_name}_[string range $direction 0 end-3] $ports $direction
+  }
+}
+set interface_groups {lane_in cmd_in cmd_out res_in res_out}
+
+# Memory clock pins, by the clock that reaches each one
+set macro_cells {}
+foreach macro $macros {
+  lappend macro_cells {*}[get_cells -quiet -filter "ref_name == $macro" *]
+}
+foreach cell $macro_cells {
+  foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      lappend macro_pins(unclocked) $pin
+    }
+    foreach clock $clocks {
+      lappend macro_pins([get_name $clock]) $pin
+    }
+  }
+}
+
+proc statistics {values} {
+  set sorted [lsort -real $values]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list $low $mean $high [expr {$high - $low}]]
+}
+
 file mkdir $::env(REPORT_DIR)
 set header "mode $mode, corner $corner, layout $def_file, parasitics $parasitics"
 
 # Clock latency
 # Latency is the late arrival of the rising clock edge at a register or
 # macro clock pin, counted from the clock pin of the block. Skew is the
-# spread of those arrivals within one clock. A sink that the rising edge
+# spread of those arrivals within one group. A sink that the rising edge
 # does not reach is counted as unclocked.
 set report [open [file join $::env(REPORT_DIR) clock_latency_${mode}_$corner.rpt] w]
 puts $report "# clock latency, $header"
 puts $report "# times in ps"
-puts $report [format "%-10s %-8s %6s %9s %8s %8s %8s %8s" clock group sinks unclocked min mean max skew]
-foreach clock [get_clocks *] {
-  set clock_name [get_name $clock]
-  foreach group {ungated gated macro all} {
+puts $report [format "%-10s %-9s %6s %9s %8s %8s %8s %8s" clock group sinks unclocked min mean max skew]
+set groups [list registers ungated gated {*}$interface_groups macro all]
+set clock_names [lmap clock [get_clocks *] {get_name $clock}]
+if {[info exists macro_pins(unclocked)]} {
+  lappend clock_names unclocked
+}
+foreach clock_name $clock_names {
+  foreach group $groups {
     set arrivals($group) {}
     set unclocked($group) 0
   }
-  foreach pin [all_registers -clock $clock_name -clock_pins] {
+  set sinks {}
+  if {$clock_name ne "unclocked"} {
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
+        lappend sinks $pin
+      }
+    }
+  }
+  if {[info exists macro_pins($clock_name)]} {
+    lappend sinks {*}$macro_pins($clock_name)
+  }
+  foreach pin $sinks {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$master in $macros} {
-      set group macro
+      set pin_groups {macro all}
     } else {
-      set group [gate_above $pin]
+      set pin_groups [list registers [gate_above $pin] all]
+      set name [get_full_name $pin]
+      if {[info exists interface($name)]} {
+        lappend pin_groups {*}$interface($name)
+      }
     }
-    set arrival [arrival $pin max rise]
-    if {$arrival eq ""} {
-      incr unclocked($group)
-      incr unclocked(all)
-      continue
+    set arrival [expr {$clock_name eq "unclocked" ? "" : [arrival $pin max rise]}]
+    foreach group $pin_groups {
+      if {$arrival eq ""} {
+        incr unclocked($group)
+      } else {
+        lappend arrivals($group) $arrival
+      }
     }
-    lappend arrivals($group) $arrival
-    lappend arrivals(all) $arrival
   }
-  foreach group {ungated gated macro all} {
+  foreach group $groups {
     set values $arrivals($group)
-    set sinks [expr {[llength $values] + $unclocked($group)}]
-    if {$sinks == 0} {
+    set count [expr {[llength $values] + $unclocked($group)}]
+    if {$count == 0} {
       continue
     }
     if {[llength $values] == 0} {
-      puts $report [format "%-10s %-8s %6d %9d %8s %8s %8s %8s" $clock_name $group $sinks $unclocked($group) - - - -]
+      puts $report [format "%-10s %-9s %6d %9d %8s %8s %8s %8s" $clock_name $group $count $unclocked($group) - - - -]
       continue
     }
-    set sorted [lsort -real $values]
-    set low [lindex $sorted 0]
-    set high [lindex $sorted end]
-    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    puts $report [format "%-10s %-8s %6d %9d %8.1f %8.1f %8.1f %8.1f" $clock_name $group \
-      $sinks $unclocked($group) $low $mean $high [expr {$high - $low}]]
+    puts $report [format "%-10s %-9s %6d %9d %8.1f %8.1f %8.1f %8.1f" $clock_name $group \
+      $count $unclocked($group) {*}[statistics $values]]
   }
 }
 close $report
