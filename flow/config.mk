@@ -39,6 +39,9 @@ export PDN_M9_WIDTH = 0.36
 export PDN_M9_PITCH = 10.0
 export PDN_MACRO_M9_WIDTH = 0.36
 export PDN_MACRO_M9_PITCH = 1.5
+# An M8 strap runs between the stack pads of a row's two rails, 0.23 um apart
+export PDN_M8_WIDTH = 0.128
+export PDN_M8_PITCH = 10.0
 export PDN_CUT_PITCH = 0.114
 
 # Scan

@@ -1,4 +1,4 @@
-# Taps and power grid: M1 and M2 rails, M9 straps, via stacks only on M3 to M8
+# Taps and power grid: M1 and M2 rails, M8 and M9 straps, via stacks on M3 to M7
 # Environment: RESULTS_DIR, SDC_FILE, PLATFORM_DIR, NUM_CORES; settings in config.mk
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -101,15 +101,39 @@ foreach segment [lsort -unique $segments] {
   }
 }
 
+# M8 strap plan
+# M8 runs along the rails, so a strap over a rail takes away that rail's
+# stacks to M9, even where both are of one net. Each M8 strap therefore runs
+# along the middle of a row, narrow enough to keep clear of the stacks on
+# both rails of that row, and joins M9 at every crossing of its own net.
+set pitch $::env(PDN_M8_PITCH)
+set centres {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set centres [lsort -real -unique $centres]
+set m8_straps {}
+foreach net {VSS VDD} start {0.25 0.75} {
+  for {set target [expr {$core_bottom + $start * $pitch}]} {$target < $core_top} {set target [expr {$target + $pitch}]} {
+    set best [lindex $centres 0]
+    foreach y $centres {
+      if {abs($y - $target) < abs($best - $target)} {
+        set best $y
+      }
+    }
+    lappend m8_straps [list $best $net]
+  }
+}
+
 set cut_pitch $::env(PDN_CUT_PITCH)
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The M9 straps are the block's supply pins. Each joins the rails by a via
 # stack at every crossing, and the cut pitch keeps the V6 and V8 arrays as
-# far apart as the rule deck wants. M8 stays free of power: an M8 strap
-# blocks the stacks of the rails under it, and pdngen then leaves rails at
-# the ends of cut rows unconnected (PDN-179).
+# far apart as the rule deck wants. pdngen cuts the M8 straps where they
+# would pass over a macro's stacks, and ends each piece at its last via.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -119,15 +143,29 @@ foreach strap [lsort -real -index 0 $straps] {
   add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch [expr {$core_right - $core_left}] \
     -offset [expr {$x - $core_left}] -nets $net -number_of_straps 1
 }
+puts "pdn: [llength $m8_straps] M8 straps at [lmap strap [lsort -real -index 0 $m8_straps] {format %.3f%s [lindex $strap 0] [string index [lindex $strap 1] 2]}]"
+set width $::env(PDN_M8_WIDTH)
+foreach strap $m8_straps {
+  lassign $strap y net
+  add_pdn_stripe -grid core -layer M8 -width $width -pitch [expr {$core_top - $core_bottom}] \
+    -offset [expr {$y - $core_bottom}] -nets $net -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # Macro grid: stacks from the M9 straps down to the macros' M4 pins
 define_pdn_grid -macro -name macros -voltage_domains CORE \
   -cells {fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64} -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch
 
-pdngen
+# A via that pdngen cannot place leaves no other trace, so any one stops the stage
+set failed_vias [file join $::env(RESULTS_DIR) 5_pdn_failed_vias.txt]
+file delete $failed_vias
+pdngen -failed_via_report $failed_vias
+if {[file exists $failed_vias]} {
+  error "pdngen left vias out, listed in $failed_vias"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -20,6 +20,7 @@ macros. The records beside this file give the paths and the reasoning.
    2026-12-24   dc7ab06 routed, sign-off    +35.1     0         +7.8      0        0     11,389       ``layout.rst``
    2026-12-24   dc7ab06 whole sign-off      +35.1     0         +7.8      0        0     11,389       ``signoff.rst``
    2026-12-24   f55c899 whole sign-off      +28.3     0         +7.4      0        0     11,404       ``signoff.rst``
+   2026-12-24   c773394 M8 grid, sign-off   +28.3     0         +7.4      0        0     11,404       ``power_grid.rst``
    ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

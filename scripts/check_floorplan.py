@@ -345,8 +345,8 @@ def check_power(placed, report):
             wires[layer] = max(wires[layer], length)
     middle = [layer for layer in wires if layer in ("M3", "M4", "M5", "M6", "M7")]
     report.check(not middle, f"no supply wires on M3 to M7, only via stacks ({', '.join(middle) or 'none'})")
-    report.check(wires.get("M9", 0) > 0 and set(wires) <= {"M1", "M2", "M8", "M9"},
-                 f"supply wires on {', '.join(sorted(wires))}")
+    report.check(wires.get("M8", 0) > 0 and wires.get("M9", 0) > 0 and set(wires) <= {"M1", "M2", "M8", "M9"},
+                 f"supply straps on M8 and M9, rails on M1 and M2 (wires on {', '.join(sorted(wires))})")
 
 
 def check_signal_layers(placed, settings, report):
