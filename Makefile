@@ -66,7 +66,7 @@ floorplan: build/pnr/5_pdn.odb
 place: build/pnr/8_place.odb
 cts: build/pnr/9_cts.odb
 route: build/pnr/10_route.odb
-final: build/pnr/final.def
+final: build/pnr/final.def build/pnr/final.spef
 
 # The last stage writes the final database and DEF beside its own.
 build/pnr/final.def build/pnr/final.odb: build/pnr/11_final.odb ;
@@ -149,14 +149,21 @@ check-targets: build/pnr/8_place.odb
 # The routed DEF and the GDS are the last layout stages' outputs. The
 # project's own checks run after the command, also when it fails.
 include checks.mk
+include views.mk
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the
+# release bars.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.spef build/gds/$(TOP).gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/gds build/equivalence build/stamps
+	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps
 
 FORCE:

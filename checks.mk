@@ -60,6 +60,11 @@ timing-inputs:
 
 $(STAMPS)/timing_checks.sum: | timing-inputs
 
+# The routed layout's SPEF is extracted again whenever its database changes.
+ifeq ($(CHECK_SPEF),build/pnr/final.spef)
+timing-inputs: build/pnr/final.spef
+endif
+
 $(TIMING_REPORTS)/sessions.done: $(STAMPS)/timing_checks.sum
 	@mkdir -p $(@D)
 	rm -f $@ $(CLOCK_REPORTS) $(GRAY_REPORTS)
