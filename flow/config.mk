@@ -18,7 +18,7 @@ export CORE_HEIGHT = 133.11
 export PLACE_SITE = asap7sc7p5t
 
 # Regions, as shares of the core width
-export LANE_REGION_END = 0.12
+export LANE_REGION_END = 0.05
 export BANK_REGION_START = 0.60
 export HOST_REGION_START = 0.88
 
