@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the hand-off sheet only,
 by working concrete cases through it. Rows R1 to R10 come from that review,
 R11, R17 and R18 from working out the correlator and window at the start of
-the RTL, and R12 to R16 from a second review of the plan. Each row names the test or run that
-covers it; ``tests/README.rst`` maps the bench runs to these rows.
+the RTL, R12 to R16 from a second review of the plan, and R19 from the
+routed layout. Each row names the test or run that covers it; ``tests/README.rst`` maps the bench runs to these rows.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,17 @@ covers it; ``tests/README.rst`` maps the bench runs to these rows.
      - low
      - That output is carried at 8 bits; the delay lines are unchanged.
      - Chain unit bench with full-scale negative samples.
+   * - R19
+     - The plan gave the lane band 12% of the core width. On the routed
+       layout the four lane regions were 10.6 to 10.8% used against the
+       core's 51.6%, while the correlator stripes beside them were 58% used.
+     - low
+     - The band is sized from its cells, its elastic buffer and its pins:
+       5% of the core width. The freed width goes to the correlator
+       stripes, now 49 to 53% used, with the lane regions at 36 to 40%.
+     - ``scripts/region_utilization.py`` on the routed layout, and the
+       sign-off subset and own checks of commit 0068dbc (setup +33.7 ps,
+       hold +6.6 ps, Gray delay 169 ps); run record Lane band.
 
 Checked and found to hold in the first review: the window memory rotation
 (each write of subfield ``k + 1`` lands on an address read by subfield ``k``

@@ -9,19 +9,21 @@ macros. The records beside this file give the paths and the reasoning.
 
 .. table:: Runs
 
-   ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
-   date         commit  stage reached       WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)   record
-   ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
-   2026-12-24   d802b3c synthesis, W = 10   -75.2     -4,780    not timed n/a      n/a   10,429       ``synthesis.rst``
-   2026-12-24   92a0992 synthesis, W = 8    -122.8    -13,166   not timed n/a      n/a   9,512        ``synthesis.rst``
-   2026-12-24   92a0992 placement, W = 8    +8.9      0         -9.2      n/a      n/a   11,031       this file
-   2026-12-24   92a0992 route (first)       -113.6    -419      +10.0     0        536   n/a          ``layout.rst``
-   2026-12-24   92a0992 routed, sign-off    -1,585    -11,930   +6.8      0        0     11,414       ``layout.rst``
-   2026-12-24   dc7ab06 routed, sign-off    +35.1     0         +7.8      0        0     11,389       ``layout.rst``
-   2026-12-24   dc7ab06 whole sign-off      +35.1     0         +7.8      0        0     11,389       ``signoff.rst``
-   2026-12-24   f55c899 whole sign-off      +28.3     0         +7.4      0        0     11,404       ``signoff.rst``
-   2026-12-24   c773394 M8 grid, sign-off   +28.3     0         +7.4      0        0     11,404       ``power_grid.rst``
-   ============ ======= =================== ========= ========= ========= ======== ===== ============ =====================
+   ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
+   date         commit  stage reached        WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)   record
+   ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
+   2026-12-24   d802b3c synthesis, W = 10    -75.2     -4,780    not timed n/a      n/a   10,429       ``synthesis.rst``
+   2026-12-24   92a0992 synthesis, W = 8     -122.8    -13,166   not timed n/a      n/a   9,512        ``synthesis.rst``
+   2026-12-24   92a0992 placement, W = 8     +8.9      0         -9.2      n/a      n/a   11,031       this file
+   2026-12-24   92a0992 route (first)        -113.6    -419      +10.0     0        536   n/a          ``layout.rst``
+   2026-12-24   92a0992 routed, sign-off     -1,585    -11,930   +6.8      0        0     11,414       ``layout.rst``
+   2026-12-24   dc7ab06 routed, sign-off     +35.1     0         +7.8      0        0     11,389       ``layout.rst``
+   2026-12-24   dc7ab06 whole sign-off       +35.1     0         +7.8      0        0     11,389       ``signoff.rst``
+   2026-12-24   f55c899 whole sign-off       +28.3     0         +7.4      0        0     11,404       ``signoff.rst``
+   2026-12-24   c773394 M8 grid, sign-off    +28.3     0         +7.4      0        0     11,404       ``power_grid.rst``
+   2026-12-24   c773394 routed, band 5%      +33.7     0         +6.6      0        0     11,357       ``floorplan.rst``
+   2026-12-24   0068dbc routed, band 5% + M8 +33.7     0         +6.6      0        0     11,357       ``floorplan.rst``
+   ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8
 ------------------
