@@ -1,16 +1,16 @@
 name,figure,value
 foxglove_brp,bench_latency_cycles,143
 foxglove_brp,bench_subfield_ns,290.9
-foxglove_brp,cell_area_um2,11404.4
+foxglove_brp,cell_area_um2,11357
 foxglove_brp,core_area_um2,28342
 foxglove_brp,die_area_um2,29094.1
 foxglove_brp,excepted_endpoints,224
 foxglove_brp,exceptions,10
-foxglove_brp,hold_slack_ns,0.007395
+foxglove_brp,hold_slack_ns,0.006607
 foxglove_brp,max_delays_ns,0.7
 foxglove_brp,period_ns,1
-foxglove_brp,power_mw,134.112
-foxglove_brp,setup_slack_ns,0.028308
+foxglove_brp,power_mw,133.913
+foxglove_brp,setup_slack_ns,0.033726
 foxglove_brp,synth_cells,59735
 foxglove_brp,timed_endpoints,81388
-foxglove_brp,wire_length_um,253693
+foxglove_brp,wire_length_um,248481
