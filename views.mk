@@ -8,7 +8,9 @@ VIEW_CORNER_ss := slow
 VIEW_CORNER_tt := typical
 VIEW_CORNER_ff := fast
 VIEW_THREADS ?= 4
-VIEW_RUN := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+# The commit of the views, marked dirty only for changes outside runs/,
+# since a recording sign-off run rewrites runs/signoff.csv before the views
+VIEW_RUN := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . ':(exclude)runs' 2>/dev/null || echo -dirty)
 
 # Standalone against project constraints: one reference register for both
 # corners against one per corner (ps)
