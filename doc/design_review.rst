@@ -35,11 +35,13 @@ routed layout. Each row names the test or run that covers it; ``tests/README.rst
      - high
      - Gates cloned to clusters of at most 32 flops, each enabled by its
        stage's valid, so gated and ungated sinks see the same depth.
-     - ``make clock-latency`` on the routed layout with its SPEF (commit
-       c773394, ``runs/own_timing.rst``). At SS the ungated flops sit at
-       165.4 to 187.0 ps (skew 21.6 ps) and the gated ones at 168.3 to
-       186.9 ps (18.6 ps). At FF the ungated flops sit at 102.8 to 123.5 ps
-       (20.7 ps) and the gated ones at 104.3 to 120.0 ps (15.7 ps).
+     - ``make clock-latency`` on the routed layout with its SPEF (make
+       signoff from a clean checkout of 0068dbc). At SS the ungated flops
+       sit at 173.8 to 196.1 ps (skew 22.3 ps) and the gated ones at 168.6
+       to 193.5 ps (24.9 ps). At FF the ungated flops sit at 108.9 to
+       127.8 ps (18.9 ps) and the gated ones at 106.5 to 123.5 ps
+       (17.0 ps). The first measurement, on the layout of c773394, is in
+       ``runs/own_timing.rst``.
    * - R3
      - A missing, late or misaligned marker, or a lane reset, stopped
        lockstep reads while the other lanes kept filling, then resumed out
@@ -64,7 +66,7 @@ routed layout. Each row names the test or run that covers it; ``tests/README.rst
        edge it is flush with, the 20 um channel between the columns and
        the gap between the pairs (all pass on the placed layout of commit
        c773394). The bank read paths are timed by the whole sign-off of the
-       routed layout (setup +28.3 ps at commit f55c899).
+       routed layout (setup +33.7 ps, make signoff at commit 0068dbc).
    * - R5
      - With the delay lines gated by the core valid and the stage registers
        always advancing, every stage after a bubble held words shifted by

@@ -268,22 +268,22 @@ then reached 4.5%. Over logic, M9 straps of each net every 20 um gave 3.4%
 and 3.7% of static drop at sign-off, most of it along the M1 and M2 rails
 between stacks. At 10 um the drop is 2.0% per rail (run record, Whole
 sign-off runs). With M8 the static drop is unchanged at 2.00% (VDD) and
-2.05% (VSS), since it lies in the M1 and M2 rails and at the lane 0 elastic
-buffer, which no M8 strap crosses.
+2.05% (VSS), since it lies in the M1 and M2 rails and at an elastic buffer,
+which no M8 strap crosses.
 
-.. table:: Static drop (sign-off ``ir`` group on the layout of c773394 with the M8 grid and the 12% band, run record Power grid on M8 and M9)
+.. table:: Static drop (make signoff from a clean checkout of 0068dbc, sign-off ``ir``)
 
    ========== ================ ========================================
    net        worst drop       where
    ========== ================ ========================================
-   VDD        2.00% (14.0 mV)  ``u_lane0.u_mem.u_mem`` at (4.12, 125.76)
-   VSS        2.05% (14.4 mV)  ``u_lane0.u_mem.u_mem`` at (4.12, 124.99)
+   VDD        2.00% (14.0 mV)  ``u_lane2.u_mem.u_mem`` at (4.12, 59.33)
+   VSS        2.05% (14.4 mV)  ``u_lane2.u_mem.u_mem`` at (4.12, 58.56)
    ========== ================ ========================================
 
 The limit is 3% per rail. These figures are estimates, because the macro
 powers of the specification are estimates and the macro models are
-typical only. The drop was not computed again on the current run, whose
-lane cells stand closer together around the same buffers.
+typical only. On the layout with the 12% band the worst point was the
+lane 0 buffer, with the same figures.
 
 Routing layers
 --------------
@@ -389,5 +389,6 @@ Not checked here: routing, congestion, the clock tree and the drop at
 sign-off. The grid's rules were checked on the layout of c773394 with the
 M8 grid, by sign-off's drc on 62 of the die's 308 windows and by the deck's
 rules for M7 to M9 on the whole GDS. Both gave markers only in rules that
-stock blocks break too (run record, Power grid on M8 and M9). The current
-run has not been through the rule deck.
+stock blocks break too (run record, Power grid on M8 and M9). On the
+current layout, the whole sign-off of the clean make signoff at 0068dbc
+passed drc and lvs, again with markers only in those rules.

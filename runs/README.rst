@@ -23,6 +23,7 @@ macros. The records beside this file give the paths and the reasoning.
    2026-12-24   c773394 M8 grid, sign-off    +28.3     0         +7.4      0        0     11,404       ``power_grid.rst``
    2026-12-24   c773394 routed, band 5%      +33.7     0         +6.6      0        0     11,357       ``floorplan.rst``
    2026-12-24   0068dbc routed, band 5% + M8 +33.7     0         +6.6      0        0     11,357       ``floorplan.rst``
+   2026-12-24   0068dbc clean make signoff   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

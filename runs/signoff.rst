@@ -53,3 +53,48 @@ clock and mode, Gray bus delay and skew, SLVT share, the floorplan and scan
 targets, a scan shift through all 16 chains and the four-state reset check.
 Macro timing, power and drop rest on typical-only SRAM models and are
 estimates. The kit has no antenna rules, so ``antenna`` is not applicable.
+
+Clean make signoff, commit 0068dbc
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a fresh clone of commit
+0068dbc with an empty build folder, at 4 synthesis and layout threads and
+``-j 8`` for sign-off. It synthesized the RTL, ran the 11 layout stages,
+extracted the SPEF, merged the GDS, ran the whole sign-off, every own check
+and the views, and ended with exit 0 after 1,711 s. The netlist and the
+final DEF were byte for byte those of the working build. The layout is that
+of the 5% lane band with the M8 and M9 grid (records Lane band and Power
+grid on M8 and M9)::
+
+   PASS  slack        36 of 36 items passed, 285 s
+           pass setup/func/SS: 0.033726 ns (at least 0), u_ranking.tap_power[130]$_DFF_P_/QN to u_ranking.pair_power[79]$_DFF_P_/D
+           pass hold/func/FF: 0.006607 ns (at least 0), u_chain1.u_correlator.u_stage3.out_a[30]$_DFF_P_/QN to u_chain0.u_correlator.u_stage6.g_cluster[4].bits_q[24]$_DFF_P_/SI
+   PASS  ir           2 of 2 items passed, 924 s
+           pass drop/VDD: 2.0001 % (at most 3), 14 mV at u_lane2.u_mem.u_mem (4.12, 59.328)
+           pass drop/VSS: 2.0519 % (at most 3), 14.4 mV at u_lane2.u_mem.u_mem (4.12, 58.56)
+   SIGNOFF PASS foxglove_brp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks then passed (clock latency, Gray buses, SLVT share 3.9%,
+48 of 48 floorplan and scan targets, the scan shift through 16 chains and
+the four-state reset check), and so did the views. The standalone
+constraints of that run name the commit as 0068dbc-dirty, because the
+recording run had rewritten ``runs/signoff.csv`` first; the views now
+leave ``runs/`` out of that mark.
+
+.. table:: Before and after
+
+   ================= ============ ============
+   figure            f55c899      0068dbc
+   ================= ============ ============
+   drop VDD          2.00%        2.00%
+   drop VSS          2.05%        2.05%
+   setup slack       +28.3 ps     +33.7 ps
+   hold slack        +7.4 ps      +6.6 ps
+   clock skew        17.9 ps      24.3 ps
+   cell area         11,404 um2   11,357 um2
+   wire length       253,693 um   248,481 um
+   power             134.11 mW    133.91 mW
+   ================= ============ ============
+
+Clock skew here is sign-off's ``clock_skew_ns``. The full list of status
+lines is in ``excerpts/signoff_0068dbc.txt``.

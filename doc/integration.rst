@@ -1,0 +1,388 @@
+Foxglove-BRP integration notes
+==============================
+
+Foxglove-BRP is the beam-refinement training receiver of the station chip,
+and the chip carries one instance of it. It is one flat ASAP7 block with 12
+SRAM macros. The four receive lanes of the converter-link PHY enter at its
+west edge, each on its own 880 MHz lane clock, and the MAC sends commands
+and takes ranked lists at its east edge on ``core_clk`` at 1.0 GHz. The
+outline was frozen with the RTL, so the figures on this page that come from
+the outline and the constraints do not move with later layouts. Figures
+measured on a layout name their run. What each port carries and does is
+in the interface specification, and we do not repeat it here.
+
+Outline and pins
+----------------
+
+.. table:: Outline
+
+   ============== =====================================================
+   item           value
+   ============== =====================================================
+   die            215.082 x 135.27 um (29,094 um2)
+   core           212.922 x 133.11 um, 1.08 um inside every die edge
+   signal layers  M1 to M7, nothing above M7
+   supply layers  M1 and M2 rails, M8 and M9 straps, pins on M9
+   ============== =====================================================
+
+Every signal pin sits on the die edge. The west and east pins are M4
+shapes of 0.084 x 0.024 um, and the south pins M5 shapes of
+0.024 x 0.084 um. Positions below are pin centres from the lower left
+corner of the die, taken from the routed layout of commit 0068dbc
+(``make final``).
+
+.. table:: Pin map (routed layout of 0068dbc)
+
+   ====== ===== ========================================== ==============================
+   edge   layer pins                                       position (um)
+   ====== ===== ========================================== ==============================
+   west   M4    ``lane_clk0``, ``lane0_valid``,            y = 115.020 down to 103.884
+                ``lane0_marker``, ``lane0_data[0]`` to
+                ``[23]``, ``lane_rst_n0``, ``scan_in[0]``,
+                ``scan_out[0]``, north to south
+   west   M4    the same for lane 1                        y = 81.804 down to 70.668
+   west   M4    the same for lane 2                        y = 48.588 down to 37.452
+   west   M4    the same for lane 3                        y = 15.372 down to 4.236
+   east   M4    ``cmd_data[0]`` to ``[31]``                y = 133.308 down to 78.252
+   east   M4    ``cmd_first``, ``cmd_last``,               y = 76.476, 74.700, 72.924,
+                ``cmd_valid``, ``cmd_ready``               71.148
+   east   M4    ``res_valid``, ``res_first``, ``res_last`` y = 66.156, 65.196, 64.236
+   east   M4    ``res_data[0]`` to ``[63]``                y = 63.276 down to 2.796
+   east   M4    ``res_ready``                              y = 1.836
+   south  M5    ``scan_en``, ``core_clk``, ``core_rst_n``  x = 106.572, 107.532, 108.492
+   south  M5    ``scan_in[4]`` to ``[15]`` and             x = 14.364 to 167.100,
+                ``scan_out[4]`` to ``[15]``                see Scan chains
+   ====== ===== ========================================== ==============================
+
+The lane pins are 0.384 um apart. Each lane's group starts at the top of
+its receive chain's stripe, below that lane's elastic buffer, with lane 0
+in the north. ``core_clk`` enters at the centre of the south edge, so its
+tree reaches both ends of the core in about the same distance. Commands
+enter in the north half of the east edge and results leave in the south
+half.
+
+Supply
+------
+
+The block has one supply net and one ground net, ``VDD`` and ``VSS``, with
+no power domains and no switches. The supply pins are the block's top
+straps, and the chip's grid must connect to every one of them, because the
+drop figures of the block assume that every strap is fed.
+
+.. table:: Supply straps (routed layout of 0068dbc)
+
+   ====== ========== =============================================== =========== ============================
+   layer  direction  pattern                                         width (um)  role
+   ====== ========== =============================================== =========== ============================
+   M9     vertical   one of each net every 10 um over the logic,     0.36        block pins (VDD 35, VSS 33)
+                     alternating every 1.5 um over the macro columns
+   M8     horizontal one of each net every 10 um, VSS and VDD 5 um   0.128       joins M9 at every crossing
+                     apart, along the middle of a row, cut short of              of its own net
+                     the macros' via stacks
+   M1, M2 horizontal rails on every row                              0.018       cell supply
+   ====== ========== =============================================== =========== ============================
+
+Each M9 strap joins every rail that it crosses by a via stack from M2 to
+M9, and reaches the macros' M4 supply pins by stacks from M4 to M9. M3 to
+M7 carry no supply wires, only these stacks. The block's abstract covers M1 to M9 over its whole outline, so the chip routes
+no signal over the block.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ============= ============================== ========== ========== ========= ======
+   clock pin     source                         period     period     insertion skew
+                                                (func)     (shift)    limit     limit
+   ============= ============================== ========== ========== ========= ======
+   ``core_clk``  chip PLL                       1.000 ns   10 ns      350 ps    80 ps
+   ``lane_clkN`` recovered by the PHY, lane N   1.1364 ns  10 ns      200 ps    80 ps
+   ============= ============================== ========== ========== ========= ======
+
+The four lane clocks are asynchronous to ``core_clk`` and to each other.
+The block crosses between them only through its Gray pointer buses and its
+reset synchronizers, so the chip need not relate their phases. In scan
+shift the tester drives all five clock pins at 100 MHz.
+
+``core_clk`` reaches the 19,606 flops of chains 4 to 15 (Scan chains,
+below) and the clock pins of all 12 macros, which are the read ports of
+the elastic buffers, the window memories and the channel banks. Each lane
+clock reaches the 69 flops of its lane and the
+write port of its elastic buffer. The delay lines of the correlators are
+gated in clusters of at most 32 flops, and each cluster's gate stands in
+place of a leaf buffer, so gated and ungated flops see the same depth of
+tree.
+
+Balancing. The MAC balances its own registers to the same ``core_clk``
+root as ours. Our east port budgets count from the mean arrival of
+``core_clk`` at our registers, at each corner, so the chip should deliver
+``core_clk`` to our pin earlier than to the MAC's registers by our mean
+latency in the table below. Then both ends switch together and neither
+borrows skew from the other. The lane ports work the other way. The PHY
+launches from its own copy of ``lane_clkN`` and never sees our tree, so
+the lane budgets count from the clock at our pin and our lane tree is
+spent inside them. The chip's wires from the PHY must bring each lane's
+data to our pins between 0 and 400 ps after the edge of ``lane_clkN`` at
+our pin.
+
+.. table:: Clock latency from the pin, func mode (make signoff from a clean checkout of 0068dbc)
+
+   =================== ============== ============ =============== ===============
+   sinks               clock          sinks        SS (ps)         FF (ps)
+                                                   least/mean/most least/mean/most
+   =================== ============== ============ =============== ===============
+   all flops           ``core_clk``   19,606       169/182/196     107/115/128
+   command captures    ``core_clk``   64           176/177/180     112/113/116
+   ``cmd_ready``       ``core_clk``   1            176             112
+   ``res_ready``       ``core_clk``   134          176/178/179     112/114/116
+   captures
+   result launches     ``core_clk``   67           176/178/179     112/114/116
+   macro clock pins    ``core_clk``   16           171/184/192     108/117/125
+   all flops           ``lane_clkN``  69 each      58/60/62        36/37/39
+   lane input captures ``lane_clkN``  26 each      58/60/61        37/37/38
+   elastic buffer      ``lane_clkN``  1 each       61 to 62        38 to 39
+   write port
+   =================== ============== ============ =============== ===============
+
+The lane rows give the range over the four lanes. Each lane's figures and
+the skew of every group are in the clock-latency report of the hand-off
+(``make clock-latency``, ``build/checks/timing/clock_latency.txt``).
+The shift-mode latencies equal these, since the same tree and wires
+carry both modes.
+
+Latency is the late arrival of the rising edge, with the constraints' 5%
+derate, on the SPEF that ``make extract`` writes from the final database. The
+clock-latency report of the hand-off lists every sink, as the sign-off
+page describes (Foxglove-BRP sign-off, Clock latency and Gray buses).
+
+Resets
+------
+
+Every reset pin is active low and asynchronous to every clock, so the chip
+may assert and release it at any time. Inside, each pin passes a two-flop
+synchronizer in its own clock's domain, and from there a second one in
+every other domain that it clears. A reset takes effect two to three
+cycles after the pin falls and ends two to three cycles after it rises.
+The port budget of a reset pin (Port budgets, below) covers only the path
+to the first flop of its own synchronizer.
+
+.. table:: Resets
+
+   ================ ================================================ ==============================
+   pin              clears                                           minimum low time
+   ================ ================================================ ==============================
+   ``core_rst_n``   all core logic and the write sides of all four   14 ns (14 core cycles, 12.3
+                    lanes                                            cycles of each lane clock)
+   ``lane_rst_nN``  the write and read sides of lane N               14 ns
+   ================ ================================================ ==============================
+
+The minimum keeps both sides of an elastic buffer in reset together for at
+least three cycles of each clock. While the core logic is in reset,
+``cmd_ready`` and ``res_valid`` are low, and a lane ignores its valid while
+its write side is in reset. A lane reset alone fails an open sequence and
+leaves the command and result streams running. Reset does not clear the
+memories. A packet cut by ``core_rst_n`` is lost, and the MAC must drop a
+partial result packet when the next ``res_first`` arrives.
+
+Modes and scan chains
+---------------------
+
+The block is timed in two modes. In the functional mode ``scan_en`` is
+low. In scan shift ``scan_en`` is high, the tester drives all five clock
+pins at 100 MHz, and every flop shifts from ``scan_in`` to
+``scan_out`` in 16 chains. Each chain holds the registers of one clock
+only. Every clock gate takes ``scan_en`` as its test enable, so the gated
+flops shift too. Every scan flop is an SDFH with an inverting output and
+every link runs from QN to the next SI, so a chain of odd length delivers
+its bits inverted. Hold the reset pins high during shift, as the scan
+shift check does.
+
+.. table:: Scan chains (stitch report of the layout of 0068dbc, ``make final``)
+
+   ========= ============= ======= ============================= ============================= ===========
+   chain     clock         flops   ``scan_in`` pin               ``scan_out`` pin              out
+                                                                                               inverted
+   ========= ============= ======= ============================= ============================= ===========
+   0         ``lane_clk0`` 69      west, y = 104.268             west, y = 103.884             yes
+   1         ``lane_clk1`` 69      west, y = 71.052              west, y = 70.668              yes
+   2         ``lane_clk2`` 69      west, y = 37.836              west, y = 37.452              yes
+   3         ``lane_clk3`` 69      west, y = 4.620               west, y = 4.236               yes
+   4         ``core_clk``  1,633   south, x = 14.364             south, x = 19.644             yes
+   5         ``core_clk``  1,634   south, x = 24.924             south, x = 30.204             no
+   6         ``core_clk``  1,634   south, x = 35.484             south, x = 40.764             no
+   7         ``core_clk``  1,634   south, x = 46.044             south, x = 51.276             no
+   8         ``core_clk``  1,634   south, x = 56.556             south, x = 61.836             no
+   9         ``core_clk``  1,634   south, x = 67.116             south, x = 72.396             no
+   10        ``core_clk``  1,633   south, x = 77.676             south, x = 82.956             yes
+   11        ``core_clk``  1,634   south, x = 88.236             south, x = 93.516             no
+   12        ``core_clk``  1,634   south, x = 98.748             south, x = 104.028            no
+   13        ``core_clk``  1,634   south, x = 113.340            south, x = 118.572            no
+   14        ``core_clk``  1,634   south, x = 151.260            south, x = 156.540            no
+   15        ``core_clk``  1,634   south, x = 161.820            south, x = 167.100            no
+   ========= ============= ======= ============================= ============================= ===========
+
+Chain ``k`` uses ``scan_in[k]`` and ``scan_out[k]``. The lengths change
+with each layout, since the chains are stitched by location after
+placement, so a test program must take them from the stitch report of the
+layout that is taped out.
+
+Port budgets
+------------
+
+Input budgets give the latest (max) and earliest (min) arrival at our pin
+after the clock edge, and output budgets the time that the receiver needs
+before the next edge (max) and after it (min). A budget counted from the
+mean arrival refers to the ``core_clk`` edge as our registers see it on
+average, and one counted from the pin refers to the edge at our clock pin.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints.
+
+.. table:: Port budgets, functional mode
+
+   ============== ======================================== ============= ======== ========== ========== =====
+   group          ports                                    clock         counted  input      output     load
+                                                                         from     max / min  max / min
+   ============== ======================================== ============= ======== ========== ========== =====
+   lane inputs    ``laneN_valid``, ``laneN_marker``,       ``lane_clkN`` pin      400 / 0 ps
+                  ``laneN_data``, ``lane_rst_nN``
+   commands       ``cmd_data``, ``cmd_first``,             ``core_clk``  mean     450 / 0 ps
+                  ``cmd_last``, ``cmd_valid``,
+                  ``res_ready``
+   results        ``cmd_ready``, ``res_data``,             ``core_clk``  mean                550 / 0 ps 10 fF
+                  ``res_first``, ``res_last``,
+                  ``res_valid``
+   core controls  ``core_rst_n``, ``scan_en``              ``core_clk``  mean     500 / 0 ps
+   lane scan      ``scan_in[N]``, ``scan_out[N]``,         ``lane_clkN`` mean     500 / 0 ps 500 / 0 ps 4 fF
+                  N = 0 to 3
+   core scan      ``scan_in[k]``, ``scan_out[k]``,         ``core_clk``  mean     500 / 0 ps 500 / 0 ps 4 fF
+                  k = 4 to 15
+   ============== ======================================== ============= ======== ========== ========== =====
+
+So the MAC has 450 ps from its clock edge to our command pins, and our
+result outputs are at the pins 450 ps after the edge, leaving the MAC
+550 ps to take them across the die. ``scan_en`` is held constant in each
+mode by case analysis, low here and high in shift. In scan shift
+every port has 2 ns each way against the mean arrival of the clock of its
+logic, with the same drivers and loads.
+
+Static IR drop
+--------------
+
+Our limit is 3% of the supply per rail. The drops of the levels add, so
+the block's share of the chip's limit is its own measured drop, taken with
+every supply pin held at the supply. The chip's grid may then drop the
+rest of the chip's limit between its supply and our pins.
+
+.. table:: Static drop of the block (make signoff from a clean checkout of 0068dbc)
+
+   ====== ====== ===========
+   rail   limit  own drop
+   ====== ====== ===========
+   VDD    3%     2.00%
+   VSS    3%     2.05%
+   ====== ====== ===========
+
+The run was ``make signoff SIGNOFF_ARGS=--record``, whose sign-off step is
+``signoff run signoff/foxglove_brp.toml -j 8 --record``. It takes the
+workload's activity on the routed netlist, 133.9 mW in all,
+with each macro at the full-load power of the hand-off sheet (4 mW per
+256x64, 3 mW per 128x64 and 2 mW per 32x46).
+
+Views
+-----
+
+``make views`` writes every view into ``build/views`` from the final
+routed database and reads each one back in the tool that consumes it.
+
+.. table:: Views
+
+   ============================ ====================================================
+   file                         contents
+   ============================ ====================================================
+   ``foxglove_brp.odb``, .def   routed database, in the layout tool's format, and
+                                the same layout as DEF
+   ``foxglove_brp.gds``         GDS, the one that sign-off checks
+   ``foxglove_brp.lef``         abstract: 215.082 x 135.270 um, signal pins on M4
+                                (west 120, east 104) and M5 (south 27), VDD and VSS
+                                on their M9 straps, obstructions over the outline
+                                on M1 to M9
+   ``foxglove_brp.v``           gate netlist, without fill and tap cells
+   ``foxglove_brp.pg.v``        gate netlist with VDD and VSS connections
+   ``foxglove_brp.spef``        parasitics of the routed layout
+   ``foxglove_brp_ss.lib``      timing model of func mode at SS (0.63 V, 100 C)
+   ``foxglove_brp_tt.lib``      the same at TT
+   ``foxglove_brp_ff.lib``      the same at FF
+   ``foxglove_brp.func.sdc``    standalone constraints of func mode
+   ``foxglove_brp.shift.sdc``   standalone constraints of shift mode
+   ============================ ====================================================
+
+The kit has one set of extraction rules, and sign-off uses it at every
+corner, so one SPEF serves SS, TT and FF. Each Liberty model is written in a
+session with its corner alone, from the standalone func constraints
+without their driving cells, so no input arc counts a driver and the fast
+model carries fast clock-to-output delays. The standalone constraints need
+nothing from outside the delivery. The port budgets that the project's
+constraints count from the mean clock arrival are written against a named
+register near that arrival, and the header line names the generator and
+the commit.
+
+The models leave out every path inside the block, the Gray pointer and
+reset crossings among them, clock uncertainty and the 5% on-chip
+variation, which the top applies as for any other cell. They hold no
+power data. Shift mode has no model, and ``scan_en`` and the unread
+``cmd_data[27:24]`` have no arcs.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, ``make views`` runs synthesis, the layout, the
+extraction and the GDS merge as needed and then writes and checks the
+views; ``make signoff`` runs it after sign-off and the own checks. The
+layout tool reads back the abstract under a wrapper with one port per pin
+and links both netlists against the kit's and the macros' LEFs. The timer
+reads the plain netlist with the SPEF and each standalone SDC alone, at
+SS and FF, and its worst slacks must lie within 3 ps of a session of the
+project's own constraints. Any error in these sessions fails the target.
+
+Liberty against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each corner the timer times a few ports of every interface twice:
+through the Liberty model under a wrapper, and on the routed netlist with
+the SPEF, both with the standalone func budgets counted from the clock at
+the pin and with the constraints' derates. The target fails on a
+difference over 10 ps.
+
+.. table:: Model minus block, slack in ps (make signoff from a clean checkout of 0068dbc)
+
+   ================================== ============== ============== ==============
+   interface and check                SS             TT             FF
+   ================================== ============== ============== ==============
+   lane input setup (12 ports)        -0.3 to 0.0    -0.2 to 0.0    -0.1 to 0.0
+   lane input hold (12 ports)         -0.1 to +0.1   -0.1 to +0.1   -0.1 to 0.0
+   command input setup (3 ports)      -3.7 to +1.1   -1.2 to +1.3   -0.3 to +1.4
+   command input hold (3 ports)       -2.0 to -1.4   -2.3 to -1.5   -2.2 to -1.8
+   result clock-to-output, max (3)    -1.7           -1.8 to -1.7   -2.0
+   result clock-to-output, min (3)    +0.9 to +1.1   +1.1 to +1.3   +1.4 to +1.5
+   ================================== ============== ============== ==============
+
+A negative difference means that the model is the more pessimistic. The
+hold slack of a ``core_clk`` input reads lower here than at the top by about
+the block's mean clock arrival (182 ps at SS), because these budgets count
+from the clock at the pin. The top times the block against its own
+balanced ``core_clk``, as the Clocks section describes.
+
+In shift mode OpenSTA leaves the registers behind the clock gates
+unclocked, because the gate's model passes no edge while its test enable
+is held at 1 (15,297 ``check_setup`` items in both the project's and the
+standalone constraints). Sign-off times those registers itself.
+
+Estimates
+---------
+
+The SRAM macros come with typical-only Liberty and no power data, so every
+figure that rests on them is an estimate. That covers the timing of paths
+into and out of the macros, which sign-off derates by 10% both ways, and
+the block's power and static drop, since the macro powers are the hand-off
+sheet's full-load estimates. The block's Liberty views carry the same
+caveat on every arc that passes a macro.

@@ -11,64 +11,78 @@ in ASAP7 at 1.0 GHz, with 12 SRAM macros and about 66,000 placed cells.
 
 ![Routed layout, cells and macros](doc/images/layout.png)
 
-(Drawn from the routed layout by `make doc-image`.)
+(Drawn from the routed layout of commit 0068dbc by `make doc-image`.)
 
 The specification is in [doc/specification.rst](doc/specification.rst), what
 the ports and registers do in [doc/interface.rst](doc/interface.rst), the
 floorplan in [doc/floorplan.rst](doc/floorplan.rst), the design review in
-[doc/design_review.rst](doc/design_review.rst) and the project's own
-sign-off scripts in [doc/signoff.rst](doc/signoff.rst). The run records are
-in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst), the project's own sign-off
+scripts in [doc/signoff.rst](doc/signoff.rst), and what chip integration
+needs in [doc/integration.rst](doc/integration.rst). The release note of 1.0
+is [doc/release-1.0.rst](doc/release-1.0.rst). The run records are in
+[runs/](runs/).
 
 ## Status
 
-The RTL is frozen at the commit that added this sentence; the outline is
-frozen with it (core 212.922 x 133.11 um, die 215.082 x 135.27 um). A later
-RTL change needs a reason from a report, a review or a failing test.
+Release 1.0. The RTL and the outline are frozen (core 212.922 x 133.11 um,
+die 215.082 x 135.27 um); a later RTL change needs a reason from a report, a
+review or a failing test.
 
-The whole sign-off run gives **SIGNOFF PASS** at both corners and in both
-modes, and every one of the project's own sign-off scripts passes (run
-and commit below). One item of the hand-off sheet is not met as written:
-power sits on M9 alone, not on M8 and M9 (listed below and in
-`signoff/pending`).
+`make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit
+0068dbc with an empty build folder (4 synthesis and layout threads, sign-off
+at `-j 8`), built every stage to the GDS and gave **SIGNOFF PASS** in both
+modes at SS, TT and FF. Every one of the project's own checks passed, and
+the hand-off views were built and read back. It took 1,711 s. The sign-off
+figures are recorded in `runs/signoff.csv`, and short excerpts of the
+reports are in `runs/excerpts/*_0068dbc.txt`. Every hand-off item is met as
+written; what is still open is listed below and in the release note.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | subfield spacing at line rate | 291 ns | 290.9 ns | bench run `workload` |
 | latency, last TRN sample to last list beat | 200 cycles | 143 cycles | bench run `workload` |
 | bench runs, RTL and both netlists | all pass | 12 of 12 | sign-off `bench`, `gatesim` |
-| coverage of lines and branches | 90% | pass | sign-off `coverage` |
+| coverage of lines and branches | 90% | 99.5%, 97.8% | sign-off `coverage` |
 | mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off `mutants` |
-| setup slack, func and shift, SS to FF | 0 | +28.3 ps (func, SS) | sign-off `slack` |
-| hold slack, func and shift, SS to FF | 0 | +7.4 ps (FF) | sign-off `slack` |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 267 ps, 58 ps | own `clock-latency` |
-| lane clock insertion and skew, SS | 200 ps, 80 ps | 81 ps, 6 ps | own `clock-latency` |
-| Gray bus delay and bit-to-bit skew, SS | 700 ps, 150 ps | 173 ps, 30 ps | own `gray-buses` |
-| SLVT share of cells | 32% | 4.6% | own `slvt-share` |
-| static IR drop, VDD and VSS | 3% | 2.0%, 2.1% | sign-off `ir` |
+| setup slack, func and shift, SS to FF | 0 | +33.7 ps (func, SS) | sign-off `slack` |
+| hold slack, func and shift, SS to FF | 0 | +6.6 ps (FF) | sign-off `slack` |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 196.1 ps, 27.5 ps | own `clock-latency` |
+| lane clock insertion and skew, SS | 200 ps, 80 ps | 62.3 ps, 2.9 ps | own `clock-latency` |
+| Gray bus delay and bit-to-bit skew, SS | 700 ps, 150 ps | 169.2 ps, 32.4 ps | own `gray-buses` |
+| SLVT share of cells | 32% | 3.9% | own `slvt-share` |
+| static IR drop, VDD and VSS | 3% | 2.00%, 2.05% | sign-off `ir` |
+| power grid layers | M8 and M9 | M8 and M9 straps | own `check-targets` |
 | utilization at the floorplan | 54% | 53.99% | own `check-targets` |
 | scan chains flushed | 16 | 16 | own `scan-shift` |
 | control outputs known after reset | none unknown | pass | own `reset-xcheck` |
 | router violations, DRC, LVS | 0 | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| die area (frozen outline) | 29,095 um2 | 29,094 um2 | sign-off `goals` |
 
-The own clock and Gray figures were taken without a SPEF, with wires
-estimated from the placement. Figures come from the whole sign-off run `signoff run
-signoff/foxglove_brp.toml -j 8 --record` and `make own-checks` on the
-layout of commit f55c899 (sign-off figures recorded in `runs/signoff.csv`;
-record in `runs/signoff.rst`). Macro timing, power and IR drop rest on the
-SRAMs' typical-only models, so they are estimates. What is still open, or
-departs from the hand-off sheet, is listed in `signoff/pending` and below:
+The own clock and Gray figures are timed on the SPEF that `make extract`
+writes from the final database. The kit has one set of extraction rules, and
+sign-off uses it at every corner, so one SPEF serves SS and FF. Our clock
+skew counts the macros' clock pins and the late arrival, so it reads higher
+than sign-off's `clock_skew_ns` (24.3 ps); doc/signoff.rst defines both.
+Macro timing, power and drop rest on the SRAMs' typical-only models, so
+they are estimates.
 
-- The power grid has straps on M9 only, not on M8 and M9 as the hand-off
-  sheet asks: M8 straps blocked the via stacks to the rails beside the
-  macros (doc/floorplan.rst). Static drop is 2.0% per rail with M9 alone.
+Open items and known weaknesses:
+
 - The Golay pair is generated by the 802.11ad delay and weight vectors but
   has not been compared with the standard's printed tables.
 - Two mutants survive that no legal input reaches (tests/README.rst).
+- The M8 straps are 0.128 um wide, between the via pads of a row's rails.
+  Sign-off's DRC passes; its deck also finds 43,503 markers in 17 rules
+  that stock blocks break too and that it does not judge, among them the
+  1 um spacing beside long M8 edges, which no M8 strap over 0.27 um rows can
+  meet (runs/power_grid.rst). The straps do not lower the drop.
+- The Liberty models leave out every path inside the block, clock
+  uncertainty and on-chip variation (doc/integration.rst).
+- The core scan chains hold 1,633 or 1,634 flops each.
 
 ## Building and testing
 
-The project needs the `signoff` command, Verilator, OpenROAD, KLayout and
+The project needs the `signoff` command, OpenROAD and OpenSTA, KLayout and
 ImageMagick, and the team's synthesis, layout, simulation and equivalence
 tools, which [tools/](tools/README.rst) names with their versions and the
 step each one runs. From a clean checkout:
@@ -77,8 +91,10 @@ step each one runs. From a clean checkout:
                      # coverage and mutants, the flow through placement,
                      # equivalence, early sign-off and the floorplan check
     make gds         # synthesis and the layout flow to the GDS
-    make signoff     # every stage, the whole sign-off run and own checks
+    make views       # the hand-off views, each read back
+    make signoff     # every stage, the whole sign-off run, own checks, views
 
 `.ci/run` installs what CI needs and calls `make ci`. The build folder is
-`build/`, which may be a link to a cache folder. The flow is repeatable: a
-clean checkout rebuilt the same netlist and final DEF byte for byte.
+`build/`, which may be a link to a cache folder. The flow is repeatable at a
+fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
+the final DEF byte for byte as the working build had made them.
