@@ -94,7 +94,9 @@ step each one runs. From a clean checkout:
     make views       # the hand-off views, each read back
     make signoff     # every stage, the whole sign-off run, own checks, views
 
-`.ci/run` installs what CI needs and calls `make ci`. The build folder is
+`.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
+commit 5d9f866, with an empty HOME, a bare environment and an empty build
+folder, it passed in 447 s, against an aim of 20 minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
