@@ -84,8 +84,9 @@ drop figures of the block assume that every strap is fed.
 
 Each M9 strap joins every rail that it crosses by a via stack from M2 to
 M9, and reaches the macros' M4 supply pins by stacks from M4 to M9. M3 to
-M7 carry no supply wires, only these stacks. The block's abstract covers M1 to M9 over its whole outline, so the chip routes
-no signal over the block.
+M7 carry no supply wires, only these stacks. The block's abstract covers
+M1 to M9 over its whole outline, so the chip routes no signal over the
+block.
 
 Clocks
 ------
