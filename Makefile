@@ -152,7 +152,7 @@ include checks.mk
 include views.mk
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the
-# release bars.
+# release bars. The command takes only one of the two in a run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 

@@ -34,8 +34,13 @@ at `-j 8`), built every stage to the GDS and gave **SIGNOFF PASS** in both
 modes at SS, TT and FF. Every one of the project's own checks passed, and
 the hand-off views were built and read back. It took 1,711 s. The sign-off
 figures are recorded in `runs/signoff.csv`, and short excerpts of the
-reports are in `runs/excerpts/*_0068dbc.txt`. Every hand-off item is met as
-written; what is still open is listed below and in the release note.
+reports are in `runs/excerpts/*_0068dbc.txt`. The release run,
+`make signoff SIGNOFF_ARGS=--release` from a fresh clone of the release
+commit 9f264fc, rebuilt the same layout and gave **SIGNOFF PASS** with the
+release bars and the record compared (29 passed), with every own check and
+the views passing (`runs/excerpts/release_9f264fc.txt`). Every hand-off item
+is met as written; what is still open is listed below and in the release
+note.
 
 | target | limit | measured | source |
 |---|---|---|---|
