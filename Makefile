@@ -150,6 +150,7 @@ check-targets: build/pnr/8_place.odb
 # project's own checks run after the command, also when it fails.
 include checks.mk
 include views.mk
+include eco.mk
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the
 # release bars. The command takes only one of the two in a run.
