@@ -33,3 +33,6 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
 # Gate netlist of a layout database: $(call layout_netlist,DATABASE,NETLIST)
 layout_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) | laypnr -exit /dev/stdin > $(2).log 2>&1
+
+# Register-by-register comparison of two netlists: GOLDEN CANDIDATE WORK_DIR
+COMPARE_NETLISTS = EQUIV_THREADS=$(EQUIV_THREADS) tools/compare_netlists.sh
