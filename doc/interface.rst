@@ -168,7 +168,7 @@ Registers
    ======= =========== ==== ============ ==============================================
    address name        type reset        fields
    ======= =========== ==== ============ ==============================================
-   0x00    ID          RO   0x46420001   identification
+   0x00    ID          RO   0x46420002   identification (0x46420001 in release 1.0)
    0x01    CONFIG      RW   0x00003F03   ``[1:0]`` transmit count minus one,
                                          ``[13:8]`` candidate count minus one
    0x02    NOISE       RW   0x00000000   ``[23:0]`` noise floor N0, in pair-power units
@@ -176,7 +176,7 @@ Registers
    0x04    STATUS      RO   0x00000000   ``[3:0]`` lane N read side up,
                                          ``[4]`` sequence open,
                                          ``[31:16]`` sequences started
-   0x05    ERRORS      RO   0x00000000   ``[7:0]`` failed sequences,
+   0x05    ERRORS      WC   0x00000000   ``[7:0]`` failed sequences,
                                          ``[15:8]`` lists dropped,
                                          ``[23:16]`` bad command packets,
                                          each saturating at 255
@@ -184,6 +184,15 @@ Registers
 
 Unused bits read zero and ignore writes. Other addresses read zero and
 ignore writes. The reset threshold (-2048) lists every candidate.
+
+ERRORS (type WC) counts failed sequences, lists dropped (the drops that a
+list header reports, as they reach the list registers) and bad command
+packets. Each counter stops at 255. A write to ERRORS that completes clears
+all three counters, whatever the value written, so the MAC can read the
+error counts of each interval and clear them without a core reset. A write
+to ERRORS that a word with ``cmd_first`` cuts short counts as a bad packet
+and clears nothing. In release 1.0 ERRORS is read-only, ignores writes and
+is cleared only by ``core_rst_n``.
 
 Meeting on one resource
 -----------------------
@@ -203,6 +212,12 @@ Meeting on one resource
   sequences.
 - List against reply. At a packet boundary a waiting list goes first, then
   a waiting register or bank reply.
+- Clear against counting. A failed sequence or a dropped list in the cycle
+  in which a write to ERRORS completes is counted after the clear, so no
+  event is lost. A bad packet cannot end in that cycle, because the parser
+  takes one command word a cycle and that word completes the write. The
+  nearest bad packets end two cycles before it (before the write's header)
+  and one cycle after it.
 - Reset in mid-packet. A command packet cut by ``core_rst_n`` is lost: after
   the reset the block discards words until one with ``cmd_first``, and does
   not count them as bad packets. A result

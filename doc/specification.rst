@@ -244,6 +244,26 @@ ranked. After a failure other than a new sequence, every lane is popped and
 discarded up to its next accepted marker (search). No failure outlives its
 sequence.
 
+Error counters
+--------------
+
+The host keeps three 8-bit counters, read together in ERRORS (interface
+specification, Registers). The failed-sequence counter takes the deskew's
+``seq_failed`` pulse, one per failure. The dropped-list counter adds, in
+the cycle in which a list reaches the host's list registers, the drops
+that its header reports from the ranking and one more if it replaces a
+waiting list. The bad-packet counter takes one count from the parser for
+each bad command packet. Each counter stops at 255.
+
+From release 1.1 a write to ERRORS that completes clears all three. It is
+decoded from the same write strobe and address as the other registers, and
+adds no register. A failure or a drop in the clearing cycle loads the
+counter with that cycle's count in place of zero, so we lose no event. No
+bad packet can end in that cycle, since the parser takes one word a cycle
+and the write's last word is the one that it takes. ID reads 0x46420002 in
+release 1.1 and 0x46420001 in release 1.0, where only ``core_rst_n`` clears
+the counters.
+
 Elastic buffers
 ---------------
 
