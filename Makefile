@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci check-targets signoff clean FORCE
+.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -135,36 +135,52 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
 # Continuous integration
-# Every step runs, so that one landing shows all that fails.
+# Every step runs, so that one landing shows all that fails. The ECO's
+# bench runs on its patched source copy.
 ci:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
+	$(MAKE) eco-source && signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
 	exit $$status
 
-check-targets: build/pnr/8_place.odb
-	python3 scripts/check_floorplan.py --floorplan build/pnr/4_scan.def --placed build/pnr/8_place.def
-
-# Sign-off of the finished layout
-# The routed DEF and the GDS are the last layout stages' outputs. The
-# project's own checks run after the command, also when it fails.
+# Sign-off of the finished layouts
+# 1.0 first, then the ECO on its database. The routed DEF and the GDS are
+# the last layout stages' outputs. The project's own checks and the views
+# run after the command, also when it fails.
 include checks.mk
 include views.mk
 include eco.mk
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the
-# release bars. The command takes only one of the two in a run.
+# SIGNOFF_ARGS goes to both configurations, ECO_SIGNOFF_ARGS to the ECO's
+# alone. --record renews runs/signoff.csv, and --release runs the release
+# bars. The command takes only one of the two in a run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)-$(ECO).toml
 
-signoff: $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.spef build/gds/$(TOP).gds
+signoff:
+	status=0; \
+	$(MAKE) base-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+base-signoff: $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.spef $(GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
+eco-signoff: $(ECO_SYNTH) $(addprefix $(ECO_DIR)/pnr/,final.def final.spef spares.txt) $(ECO_DIR)/gds/$(TOP).gds
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-views || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps
+	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO)
 
 FORCE:

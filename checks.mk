@@ -1,6 +1,6 @@
 # Foxglove-BRP own checks, for the targets that the sign-off command does not measure
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 
 # Layout under test
 # The routed layout by default, timed on the SPEF beside it (make extract).
@@ -13,6 +13,18 @@ CHECK_ODB ?= $(CHECK_DEF:.def=.odb)
 CHECK_PARASITICS ?= extracted
 CHECK_SPEF ?= $(CHECK_DEF:.def=.spef)
 CHECK_CHAINS ?= build/pnr/scan_chains.txt
+
+# Floorplan check: the DEF with scan flops at the floorplan, and the placed one
+CHECK_FLOORPLAN ?= build/pnr/4_scan.def
+CHECK_PLACED ?= build/pnr/8_place.def
+
+# RTL and benches of the simulations
+CHECK_RTL ?= $(RTL)
+CHECK_TB_DIR ?= tb
+
+# One timing stamp for each layout, so that 1.0 and the ECO do not retime
+# each other's sessions
+CHECK_STAMP ?= timing_checks
 
 # Limits of the specification
 CORE_INSERTION_PS := 350
@@ -31,7 +43,7 @@ GRAY_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),
 
 OWN_CHECKS := clock-latency gray-buses slvt-share check-targets scan-shift reset-xcheck
 
-.PHONY: own-checks timing-reports clock-latency gray-buses slvt-share scan-shift reset-xcheck
+.PHONY: own-checks eco-own-checks timing-reports clock-latency gray-buses slvt-share check-targets scan-shift reset-xcheck
 
 # Every check runs, so that one pass shows all that fails.
 own-checks:
@@ -39,13 +51,21 @@ own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# The ECO's own checks
+# The same checks on the final layout and patched RTL of the ECO, which keeps
+# the floorplan and scan chains of 1.0, so those files stay as they are.
+eco-own-checks: eco-source
+	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_DIR)/checks CHECK_STAMP=$(ECO)_timing_checks \
+	  CHECK_DEF=$(ECO_DIR)/pnr/final.def CHECK_PLACED=$(ECO_DIR)/pnr/final.def \
+	  CHECK_RTL="$(ECO_RTL)" CHECK_TB_DIR=$(ECO_SRC)/tb
+
 # Timing sessions, one for each mode and corner
 # The sessions rerun when the layout, its parasitics, the script, the
 # constraints or the tool change, so that the clock and Gray checks share
 # one set.
 TIMING_SPEF := $(if $(filter extracted,$(CHECK_PARASITICS)),$(CHECK_SPEF))
-STAMP_FILES_timing_checks = $(CHECK_DEF) $(TIMING_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS)
-STAMP_TEXT_timing_checks = $(CHECK_DEF) $(CHECK_PARASITICS) $(TIMING_SPEF) $(LAYOUT_VERSION)
+STAMP_FILES_$(CHECK_STAMP) = $(CHECK_DEF) $(TIMING_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS)
+STAMP_TEXT_$(CHECK_STAMP) = $(CHECK_DEF) $(CHECK_PARASITICS) $(TIMING_SPEF) $(LAYOUT_VERSION)
 
 timing-reports: $(TIMING_REPORTS)/sessions.done
 
@@ -58,14 +78,14 @@ timing-inputs:
 	  *) echo "timing-reports: CHECK_PARASITICS is extracted or placement, not $(CHECK_PARASITICS)"; exit 1 ;; \
 	esac
 
-$(STAMPS)/timing_checks.sum: | timing-inputs
+$(STAMPS)/$(CHECK_STAMP).sum: | timing-inputs
 
-# The routed layout's SPEF is extracted again whenever its database changes.
-ifeq ($(CHECK_SPEF),build/pnr/final.spef)
-timing-inputs: build/pnr/final.spef
+# A final layout's SPEF is extracted again whenever its database changes.
+ifeq ($(notdir $(CHECK_SPEF)),final.spef)
+timing-inputs: $(CHECK_SPEF)
 endif
 
-$(TIMING_REPORTS)/sessions.done: $(STAMPS)/timing_checks.sum
+$(TIMING_REPORTS)/sessions.done: $(STAMPS)/$(CHECK_STAMP).sum
 	@mkdir -p $(@D)
 	rm -f $@ $(CLOCK_REPORTS) $(GRAY_REPORTS)
 	for mode in $(CHECK_MODES); do \
@@ -89,6 +109,10 @@ gray-buses: timing-reports
 
 slvt-share:
 	python3 scripts/check_slvt.py $(CHECK_DEF) --limit $(SLVT_PERCENT)
+
+# Floorplan and scan targets, which CI also holds the placed design to
+check-targets: $(CHECK_PLACED:.def=.odb)
+	python3 scripts/check_floorplan.py --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED)
 
 # Scan shift through every chain of the layout's netlist
 # The kit's cell models come in RVT only, so copies renamed to the LVT and
@@ -117,7 +141,7 @@ scan-shift:
 	done
 
 	$(SIMULATE_NETLIST) $(foreach file,$(KIT_CELLS),$(KIT_MODELS)/asap7sc7p5t_$(file).v) $(KIT_MODELS)/empty.v \
-	  $(SCAN_DIR)/cells/*.v models/*.v $(SCAN_DIR)/netlist.v tb/scan_shift_tb.sv \
+	  $(SCAN_DIR)/cells/*.v models/*.v $(SCAN_DIR)/netlist.v $(CHECK_TB_DIR)/scan_shift_tb.sv \
 	  --top scan_shift_tb +lengths=$(SCAN_DIR)/lengths.hex > $(SCAN_DIR)/run.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/run.log; exit 1; }
 	cat $(SCAN_DIR)/run.log
@@ -130,7 +154,7 @@ XCHECK_PLUSARGS ?=
 
 reset-xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	$(SIMULATE) $(RTL) models/*.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_xcheck_tb.sv \
+	$(SIMULATE) $(CHECK_RTL) models/*.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_TB_DIR)/reset_xcheck_tb.sv \
 	  --top reset_xcheck_tb $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/run.log 2>&1 \
 	  || { grep XCHECK $(XCHECK_DIR)/run.log | head -20; exit 1; }
 	grep XCHECK $(XCHECK_DIR)/run.log

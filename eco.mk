@@ -44,3 +44,94 @@ $(ECO_SYNTH): $(STAMPS)/eco_synth.sum
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(@D) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# Patch
+# The old and new netlists are compared register by register, and the cones
+# of the points that differ are copied from the new one; the patched old
+# netlist must then equal the new one. The layout's netlist gives the nets that
+# the patch may reuse.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_TCL := $(ECO_PATCH_DIR)/patch.tcl
+ECO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STAMP_FILES_eco_patch = scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH) build/pnr/final.v
+STAMP_TEXT_eco_patch = $(ECO) $(COMPARE_NETLISTS)
+$(STAMPS)/eco_patch.sum: $(SYNTH_NETLIST) $(ECO_SYNTH) build/pnr/final.v
+
+.PHONY: eco-patch eco-layout
+eco-patch: $(ECO_PATCH_TCL)
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch.sum
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --layout build/pnr/final.v \
+	  --lef $(ECO_LEFS) --compare "$(COMPARE_NETLISTS)" --work $(ECO_PATCH_DIR) --prefix $(ECO)_ \
+	  --tcl $@.new --report $(ECO_PATCH_DIR)/patch.txt > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(ECO_PATCH_DIR)/patch.log
+
+# ECO stage on the final 1.0 database
+# Every core point outside the macros must lie within SPARE_REACH um of a
+# spare group.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_ENV = RESULTS_DIR=$(ECO_PNR) ECO_START=build/pnr/final.odb ECO_PATCH=$(ECO_PATCH_TCL) SPARE_REACH=25
+ECO_THREADS ?= 8
+STAMP_FILES_eco_layout = flow/eco.tcl $(LAYOUT_COMMON) build/pnr/final.odb $(ECO_PATCH_TCL)
+STAMP_TEXT_eco_layout = $(LAYOUT_VERSION) $(ECO_THREADS)
+$(STAMPS)/eco_layout.sum: build/pnr/final.odb $(ECO_PATCH_TCL)
+
+eco-layout: $(ECO_PNR)/12_eco.odb
+
+$(ECO_PNR)/12_eco.odb: LAYOUT_THREADS = $(ECO_THREADS)
+
+$(ECO_PNR)/12_eco.odb: $(STAMPS)/eco_layout.sum
+	@mkdir -p $(@D)
+	$(ECO_ENV) $(LAYOUT) flow/eco.tcl > $(ECO_PNR)/12_eco.log 2>&1 || { tail -20 $(ECO_PNR)/12_eco.log; exit 1; }
+
+# Parasitics of the patched layout, for the repair
+STAMP_FILES_eco_extract_12 = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO_PNR)/12_eco.odb
+STAMP_TEXT_eco_extract_12 = $(LAYOUT_VERSION)
+$(STAMPS)/eco_extract_12.sum: $(ECO_PNR)/12_eco.odb
+
+$(ECO_PNR)/12_eco.spef: $(STAMPS)/eco_extract_12.sum
+	RESULTS_DIR=$(ECO_PNR) EXTRACT_STAGE=12_eco $(LAYOUT) flow/eco_extract.tcl > $(ECO_PNR)/12_eco_extract.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/12_eco_extract.log; exit 1; }
+
+# Repair where a miss shows (margins in ps), fill and the final database
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 2
+STAMP_FILES_eco_finish = flow/eco_finish.tcl $(LAYOUT_COMMON) $(ECO_PNR)/12_eco.odb $(ECO_PNR)/12_eco.spef
+STAMP_TEXT_eco_finish = $(LAYOUT_VERSION) $(ECO_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+$(STAMPS)/eco_finish.sum: $(ECO_PNR)/12_eco.odb $(ECO_PNR)/12_eco.spef
+
+.PHONY: eco-final eco-extract eco-gds
+eco-final: $(ECO_PNR)/final.def
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.odb: $(ECO_PNR)/13_eco.odb ;
+
+$(ECO_PNR)/13_eco.odb: LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_PNR)/13_eco.odb: $(STAMPS)/eco_finish.sum
+	RESULTS_DIR=$(ECO_PNR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(LAYOUT) flow/eco_finish.tcl > $(ECO_PNR)/13_eco.log 2>&1 || { tail -20 $(ECO_PNR)/13_eco.log; exit 1; }
+
+# Parasitics and GDS of the final ECO database
+STAMP_FILES_eco_extract = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO_PNR)/13_eco.odb
+STAMP_TEXT_eco_extract = $(LAYOUT_VERSION)
+$(STAMPS)/eco_extract.sum: $(ECO_PNR)/13_eco.odb
+
+eco-extract: $(ECO_PNR)/final.spef
+
+$(ECO_PNR)/final.spef: $(STAMPS)/eco_extract.sum
+	RESULTS_DIR=$(ECO_PNR) EXTRACT_STAGE=final $(LAYOUT) flow/eco_extract.tcl > $(ECO_PNR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/extract.log; exit 1; }
+
+ECO_GDS := $(ECO_DIR)/gds/$(TOP).gds
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_PNR)/final.def flow/gds.py flow/config.mk
+	@mkdir -p $(@D)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd config=flow/config.mk > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+$(ECO_PNR)/spares.txt: $(ECO_PNR)/12_eco.odb ;

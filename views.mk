@@ -1,6 +1,12 @@
 # Hand-off views of the routed block, each read back by the tool that consumes it
 
-VIEW_DIR := build/views
+# Views of the 1.0 layout unless eco-views names the ECO's
+VIEW_DIR ?= build/views
+VIEW_SOURCE ?= build/pnr
+VIEW_GDS ?= $(GDS)
+VIEW_SPARES ?=
+VIEW_STAMP ?= views
+
 VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW_MODES := func shift
 VIEW_PROCESSES := ss tt ff
@@ -32,25 +38,31 @@ VIEW_LIBS := $(foreach process,$(VIEW_PROCESSES),$(VIEW_DIR)/$(TOP)_$(process).l
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP).$(mode).sdc)
 VIEW_TABLES := $(foreach process,$(VIEW_PROCESSES),$(VIEW_DIR)/interface_$(process).rpt)
 
-.PHONY: views
+.PHONY: views eco-views
 
 views: $(VIEW_DIR)/views.done
 
-STAMP_FILES_views = flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/views_check_layout.tcl \
-  flow/views_check_timing.tcl scripts/model_interface.tcl views.mk $(LAYOUT_COMMON) \
-  build/pnr/final.odb build/pnr/final.def build/pnr/final.spef $(GDS)
-STAMP_TEXT_views = $(LAYOUT_VERSION)
-$(STAMPS)/views.sum: build/pnr/final.def build/pnr/final.spef $(GDS)
+# The ECO's views, from its final layout, with its list of spare cells
+eco-views:
+	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_DIR)/views VIEW_SOURCE=$(ECO_DIR)/pnr \
+	  VIEW_GDS=$(ECO_DIR)/gds/$(TOP).gds VIEW_SPARES=$(ECO_DIR)/pnr/spares.txt VIEW_STAMP=$(ECO)_views
+
+VIEW_INPUTS := $(addprefix $(VIEW_SOURCE)/final.,odb def spef) $(VIEW_GDS) $(VIEW_SPARES)
+STAMP_FILES_$(VIEW_STAMP) = flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/views_check_layout.tcl \
+  flow/views_check_timing.tcl scripts/model_interface.tcl views.mk $(LAYOUT_COMMON) $(VIEW_INPUTS)
+STAMP_TEXT_$(VIEW_STAMP) = $(LAYOUT_VERSION)
+$(STAMPS)/$(VIEW_STAMP).sum: $(filter-out %.odb,$(VIEW_INPUTS))
 
 # Database, GDS, parasitics, abstract and netlists
 # The kit has one set of extraction rules, so the one SPEF serves every corner.
-$(VIEW_DIR)/layout.done: $(STAMPS)/views.sum
+$(VIEW_DIR)/layout.done: $(STAMPS)/$(VIEW_STAMP).sum
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_LOGS)
-	cp build/pnr/final.odb $(VIEW_DIR)/$(TOP).odb
-	cp build/pnr/final.def $(VIEW_DIR)/$(TOP).def
-	cp build/pnr/final.spef $(VIEW_DIR)/$(TOP).spef
-	cp $(GDS) $(VIEW_DIR)/$(TOP).gds
+	cp $(VIEW_SOURCE)/final.odb $(VIEW_DIR)/$(TOP).odb
+	cp $(VIEW_SOURCE)/final.def $(VIEW_DIR)/$(TOP).def
+	cp $(VIEW_SOURCE)/final.spef $(VIEW_DIR)/$(TOP).spef
+	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
+	$(if $(VIEW_SPARES),cp $(VIEW_SPARES) $(VIEW_DIR)/$(TOP).spares.txt)
 	$(call view_step,layout,VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/views.tcl)
 	touch $@
 
