@@ -90,40 +90,60 @@ $(ECO_PNR)/12_eco.odb: $(STAMPS)/eco_layout.sum
 	@mkdir -p $(@D)
 	$(ECO_ENV) $(LAYOUT) flow/eco.tcl > $(ECO_PNR)/12_eco.log 2>&1 || { tail -20 $(ECO_PNR)/12_eco.log; exit 1; }
 
-# Parasitics of the patched layout, for the repair
-STAMP_FILES_eco_extract_12 = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO_PNR)/12_eco.odb
-STAMP_TEXT_eco_extract_12 = $(LAYOUT_VERSION)
-$(STAMPS)/eco_extract_12.sum: $(ECO_PNR)/12_eco.odb
+# Parasitics of a stage, for the repair that follows it
+define eco_extract
+STAMP_FILES_eco_extract_$(1) = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO_PNR)/$(1).odb
+STAMP_TEXT_eco_extract_$(1) = $(LAYOUT_VERSION)
+$(STAMPS)/eco_extract_$(1).sum: $(ECO_PNR)/$(1).odb
+$(ECO_PNR)/$(1).spef: $(STAMPS)/eco_extract_$(1).sum
+	RESULTS_DIR=$(ECO_PNR) EXTRACT_STAGE=$(1) $$(LAYOUT) flow/eco_extract.tcl > $(ECO_PNR)/$(1)_extract.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/$(1)_extract.log; exit 1; }
+endef
 
-$(ECO_PNR)/12_eco.spef: $(STAMPS)/eco_extract_12.sum
-	RESULTS_DIR=$(ECO_PNR) EXTRACT_STAGE=12_eco $(LAYOUT) flow/eco_extract.tcl > $(ECO_PNR)/12_eco_extract.log 2>&1 \
-	  || { tail -20 $(ECO_PNR)/12_eco_extract.log; exit 1; }
-
-# Repair where a miss shows (margins in ps), fill and the final database
-ECO_SETUP_MARGIN := 10
+# Repair rounds where a miss shows (margins in ps), each on the parasitics
+# extracted from the round before, since the repair itself sees its new nets
+# only as placement estimates
+ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN := 2
-STAMP_FILES_eco_finish = flow/eco_finish.tcl $(LAYOUT_COMMON) $(ECO_PNR)/12_eco.odb $(ECO_PNR)/12_eco.spef
-STAMP_TEXT_eco_finish = $(LAYOUT_VERSION) $(ECO_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
-$(STAMPS)/eco_finish.sum: $(ECO_PNR)/12_eco.odb $(ECO_PNR)/12_eco.spef
+define eco_repair
+STAMP_FILES_eco_repair_$(2) = flow/eco_repair.tcl $(LAYOUT_COMMON) $(ECO_PNR)/$(1).odb $(ECO_PNR)/$(1).spef
+STAMP_TEXT_eco_repair_$(2) = $(LAYOUT_VERSION) $(ECO_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+$(STAMPS)/eco_repair_$(2).sum: $(ECO_PNR)/$(1).odb $(ECO_PNR)/$(1).spef
+$(ECO_PNR)/$(2).odb: LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_PNR)/$(2).odb: $(STAMPS)/eco_repair_$(2).sum
+	RESULTS_DIR=$(ECO_PNR) ECO_REPAIR_FROM=$(1) ECO_REPAIR_TO=$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $$(LAYOUT) flow/eco_repair.tcl > $(ECO_PNR)/$(2).log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/$(2).log; exit 1; }
+endef
+
+$(eval $(call eco_extract,12_eco))
+$(eval $(call eco_repair,12_eco,13_eco))
+$(eval $(call eco_extract,13_eco))
+$(eval $(call eco_repair,13_eco,14_eco))
+
+# Fill and the final database
+STAMP_FILES_eco_finish = flow/eco_finish.tcl $(LAYOUT_COMMON) $(ECO_PNR)/14_eco.odb
+STAMP_TEXT_eco_finish = $(LAYOUT_VERSION)
+$(STAMPS)/eco_finish.sum: $(ECO_PNR)/14_eco.odb
 
 .PHONY: eco-final eco-extract eco-gds
 eco-final: $(ECO_PNR)/final.def
 
-$(ECO_PNR)/final.def $(ECO_PNR)/final.odb: $(ECO_PNR)/13_eco.odb ;
+$(ECO_PNR)/final.def $(ECO_PNR)/final.odb: $(ECO_PNR)/15_final.done ;
 
-$(ECO_PNR)/13_eco.odb: LAYOUT_THREADS = $(ECO_THREADS)
-$(ECO_PNR)/13_eco.odb: $(STAMPS)/eco_finish.sum
-	RESULTS_DIR=$(ECO_PNR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(LAYOUT) flow/eco_finish.tcl > $(ECO_PNR)/13_eco.log 2>&1 || { tail -20 $(ECO_PNR)/13_eco.log; exit 1; }
+$(ECO_PNR)/15_final.done: $(STAMPS)/eco_finish.sum
+	RESULTS_DIR=$(ECO_PNR) ECO_FINISH_FROM=14_eco $(LAYOUT) flow/eco_finish.tcl > $(ECO_PNR)/final.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/final.log; exit 1; }
+	touch $@
 
-# Parasitics and GDS of the final ECO database
-STAMP_FILES_eco_extract = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO_PNR)/13_eco.odb
-STAMP_TEXT_eco_extract = $(LAYOUT_VERSION)
-$(STAMPS)/eco_extract.sum: $(ECO_PNR)/13_eco.odb
+# Parasitics of the final ECO database
+STAMP_FILES_eco_extract_final = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO_PNR)/final.odb
+STAMP_TEXT_eco_extract_final = $(LAYOUT_VERSION)
+$(STAMPS)/eco_extract_final.sum: $(ECO_PNR)/final.odb
 
 eco-extract: $(ECO_PNR)/final.spef
 
-$(ECO_PNR)/final.spef: $(STAMPS)/eco_extract.sum
+$(ECO_PNR)/final.spef: $(STAMPS)/eco_extract_final.sum
 	RESULTS_DIR=$(ECO_PNR) EXTRACT_STAGE=final $(LAYOUT) flow/eco_extract.tcl > $(ECO_PNR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_PNR)/extract.log; exit 1; }
 
@@ -135,3 +155,17 @@ $(ECO_GDS): $(ECO_PNR)/final.def flow/gds.py flow/config.mk
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd config=flow/config.mk > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 $(ECO_PNR)/spares.txt: $(ECO_PNR)/12_eco.odb ;
+
+# Pictures of the ECO for the documents, committed; remake them with
+# make eco-doc-images
+ECO_DRAW = QT_QPA_PLATFORM=offscreen NUM_CORES=$(LAYOUT_THREADS) openroad -exit -no_init flow/eco_image.tcl
+
+.PHONY: eco-doc-images
+eco-doc-images: $(ECO_PNR)/final.def flow/eco_image.tcl scripts/eco_picture.py
+	@mkdir -p $(ECO_DIR)/images doc/images
+	for region in patch spares; do \
+	  IMAGE_DEF=$< IMAGE_FILE=$(ECO_DIR)/images/$$region.png IMAGE_REGION=$$region $(ECO_DRAW) \
+	    > $(ECO_DIR)/images/$$region.log 2>&1 || { tail -20 $(ECO_DIR)/images/$$region.log; exit 1; }; \
+	done
+	python3 scripts/eco_picture.py $< $(ECO_DIR)/images/patch.png doc/images/$(ECO)_patch.png $(ECO)_=yellow
+	python3 scripts/eco_picture.py $< $(ECO_DIR)/images/spares.png doc/images/$(ECO)_spares.png spare_=yellow $(ECO)_=cyan
