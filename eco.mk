@@ -169,3 +169,13 @@ eco-doc-images: $(ECO_PNR)/final.def flow/eco_image.tcl scripts/eco_picture.py
 	done
 	python3 scripts/eco_picture.py $< $(ECO_DIR)/images/patch.png doc/images/$(ECO)_patch.png $(ECO)_=yellow
 	python3 scripts/eco_picture.py $< $(ECO_DIR)/images/spares.png doc/images/$(ECO)_spares.png spare_=yellow $(ECO)_=cyan
+
+# Nets whose wiring the ECO changed, touched or taken by the router as
+# neighbours, against the 1.0 routed database
+.PHONY: eco-rerouted
+eco-rerouted: $(ECO_PNR)/rerouted.txt
+
+$(ECO_PNR)/rerouted.txt: $(ECO_PNR)/final.def scripts/eco_rerouted.py
+	python3 scripts/eco_rerouted.py build/pnr/10_route.def $< $(ECO_PNR)/12_eco_rerouted.txt \
+	  $(ECO_PNR)/12_eco_record.txt $(ECO_PNR)/13_eco_record.txt $(ECO_PNR)/14_eco_record.txt > $@
+	head -6 $@
