@@ -14,3 +14,18 @@ foxglove_brp,setup_slack_ns,0.033726
 foxglove_brp,synth_cells,59735
 foxglove_brp,timed_endpoints,81388
 foxglove_brp,wire_length_um,248481
+foxglove_brp-eco1,bench_latency_cycles,143
+foxglove_brp-eco1,bench_subfield_ns,290.9
+foxglove_brp-eco1,cell_area_um2,11398.5
+foxglove_brp-eco1,core_area_um2,28342
+foxglove_brp-eco1,die_area_um2,29094.1
+foxglove_brp-eco1,excepted_endpoints,224
+foxglove_brp-eco1,exceptions,10
+foxglove_brp-eco1,hold_slack_ns,0.007493
+foxglove_brp-eco1,max_delays_ns,0.7
+foxglove_brp-eco1,period_ns,1
+foxglove_brp-eco1,power_mw,133.921
+foxglove_brp-eco1,setup_slack_ns,0.033718
+foxglove_brp-eco1,synth_cells,59751
+foxglove_brp-eco1,timed_endpoints,81388
+foxglove_brp-eco1,wire_length_um,249995
