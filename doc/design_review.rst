@@ -5,7 +5,10 @@ The plan was reviewed before design work against the hand-off sheet only,
 by working concrete cases through it. Rows R1 to R10 come from that review,
 R11, R17 and R18 from working out the correlator and window at the start of
 the RTL, R12 to R16 from a second review of the plan, and R19 from the
-routed layout. Each row names the test or run that covers it; ``tests/README.rst`` maps the bench runs to these rows.
+routed layout. Rows E1 to E5 come from a review of the plan for release
+1.1, the ECO on the routed 1.0 database, held in the same way before its
+work began. Each row names the test or run that covers it;
+``tests/README.rst`` maps the bench runs to these rows.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +210,71 @@ routed layout. Each row names the test or run that covers it; ``tests/README.rst
      - ``scripts/region_utilization.py`` on the routed layout, and the
        sign-off subset and own checks of commit 0068dbc (setup +33.7 ps,
        hold +6.6 ps, Gray delay 169 ps); run record Lane band.
+   * - E1
+     - Built in place, the ECO would overwrite the 1.0 RTL, scripts and
+       sign-off configuration. Make could then no longer rebuild the layout
+       that was shipped, and CI and the own checks would test only the
+       patched design.
+     - high
+     - The 1.0 sources, flow and ``signoff/foxglove_brp.toml`` stay as they
+       are. The RTL, model and bench change is ``eco/eco1.patch``, which
+       make applies to a copy under ``build/eco1/src``. The ECO has its own
+       configuration, ``signoff/foxglove_brp-eco1.toml``, with the same
+       locked limits, its own files and targets, and a ``[frozen]`` table.
+       The own checks of the ECO read its files (``make eco-own-checks``).
+     - ``make ci`` runs ``lock``, ``design`` and ``bench`` on both
+       configurations. ``make signoff`` builds and signs off 1.0 from its
+       own sources and then the ECO (``base-signoff``, ``eco-signoff``).
+       The ECO's configuration passes ``lock`` in the recording run of the
+       ECO at commit fe6e645.
+   * - E2
+     - The router may move wires of nets that the ECO does not touch, and
+       1.0 met hold with only +6.6 ps at FF, so a rerouted neighbour could
+       fail hold unseen if the ECO were timed on estimated wires.
+     - high
+     - The ECO is timed on extracted parasitics at SS and FF, and repaired
+       in rounds wherever a miss shows, each round on the parasitics
+       extracted after the one before. The nets whose wiring differs from
+       the 1.0 database are counted and listed, touched ones and
+       neighbours apart.
+     - Run record ECO 1: repair stages ``13_eco`` and ``14_eco``, and
+       ``make eco-rerouted`` (485 nets differ, 18 of them neighbours). The
+       whole sign-off of the recording run of the ECO at commit fe6e645
+       times every net, with hold at +7.5 ps at FF.
+   * - E3
+     - A spare flop on a tied clock cannot be used, and one on a clock
+       leaf adds a sink to the tree that the ``[frozen]`` table keeps.
+     - medium
+     - No spare flop was added. The spare groups hold gates only (inverters,
+       NAND2, NOR2, AOI21, OAI21, AO22, a buffer), with their inputs tied,
+       outputs open and ``dont_touch`` set. Nothing stands under ``except``
+       for them, and the clock tree is kept whole.
+     - ``frozen`` in the recording run of the ECO at commit fe6e645
+       (``clock_tree`` among the keeps, ``except`` holding only the 92
+       swept gates and the 11 lane tie cells); ``build/eco1/pnr/spares.txt``.
+   * - E4
+     - The 1.0 final database is filled, so new cells have no free sites,
+       and a ``[frozen]`` start of that database would count the fill as
+       1.0 cells.
+     - medium
+     - The ECO stage removes the fill first (382,954 cells) and the last
+       stage fills again with plain fill. The ``[frozen]`` start is the
+       unfilled routed 1.0 database, ``build/pnr/10_route.def``.
+     - ``frozen`` in the recording run of the ECO at commit fe6e645; run
+       record ECO 1.
+   * - E5
+     - The plan asked for the outcome, and a bench run, of a bad packet
+       ending in the cycle in which a write to ERRORS completes. No input
+       can make that happen, because the parser takes one command word a
+       cycle and in that cycle the word is the write's last.
+     - low
+     - The interface specification (Meeting on one resource, Clear against
+       counting) says so, gives the nearest cycles in which a bad packet can
+       end (two before the write's last word and one after), and says that
+       the bad packet counter is simply cleared.
+     - Bench run ``readback`` of the ECO: bad packets in the nearest
+       cycles before and after a clearing write, and a failed sequence and
+       a dropped list each in the cycle of a clearing write.
 
 Checked and found to hold in the first review: the window memory rotation
 (each write of subfield ``k + 1`` lands on an address read by subfield ``k``

@@ -378,6 +378,104 @@ unclocked, because the gate's model passes no edge while its test enable
 is held at 1 (15,297 ``check_setup`` items in both the project's and the
 standalone constraints). Sign-off times those registers itself.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of 1.0. A write to ERRORS
+clears its three counters, and ID reads 0x46420002 (interface
+specification, Registers). The outline, the pins, their order and places,
+the clock tree and the placement of every 1.0 cell are kept, apart from
+the 92 gates that the change left driving nothing and 11 tie cells of the
+elastic buffers that moved into their lane regions. The pin map above and
+the pins of the abstract are those of 1.0, and so are the supply straps,
+the clocks, the resets, the modes and the scan chains.
+
+The chip must still take every view again, because the cells and wires
+inside the block changed. ``make eco-views`` writes them into
+``build/eco1/views`` from the ECO's final database, with the same names and
+read-back checks as the 1.0 views in the Views table, and adds one file:
+
+.. table:: Views of release 1.1
+
+   ============================ ====================================================
+   file                         contents
+   ============================ ====================================================
+   ``foxglove_brp.odb``, .def   routed database of the ECO, and the same as DEF
+   ``foxglove_brp.gds``         GDS of the ECO, the one that its sign-off checks
+   ``foxglove_brp.lef``         abstract, pins and obstructions as in 1.0
+   ``foxglove_brp.v``,          gate netlists without and with supplies
+   ``foxglove_brp.pg.v``
+   ``foxglove_brp.spef``        parasitics of the ECO's layout
+   ``foxglove_brp_ss.lib``,     timing models of func mode at SS, TT and FF
+   _tt.lib, _ff.lib
+   ``foxglove_brp.func.sdc``,   standalone constraints of func and shift mode
+   .shift.sdc
+   ``foxglove_brp.spares.txt``  the spare cells, below
+   ============================ ====================================================
+
+The figures measured on the 1.0 layout in the tables above were measured
+again on the ECO in the recording run of the ECO at commit fe6e645. The
+clock latencies moved by 0.1 ps at most, the static drop stayed at 2.00%
+(VDD) and 2.05% (VSS), and the Liberty models matched the routed block
+within 3.6 ps. The run record ECO 1 sets the figures side by side.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO placed 35 spare groups for later metal-only changes, on a grid of
+7 columns by 5 rows over the core, so that every point of the core outside
+the macros lies within 25 um of a group's centre (20.5 um as placed).
+Each group has 10 gates and its own tie-low cell:
+
+.. table:: One spare group
+
+   ======================== ======================= =====
+   instance                 cell                    count
+   ======================== ======================= =====
+   ``spare_gRC_inv0``, 1    ``INVx2_ASAP7_75t_R``   2
+   ``spare_gRC_nand0``, 1   ``NAND2x1_ASAP7_75t_R`` 2
+   ``spare_gRC_nor0``, 1    ``NOR2x1_ASAP7_75t_R``  2
+   ``spare_gRC_aoi``        ``AOI21x1_ASAP7_75t_R`` 1
+   ``spare_gRC_oai``        ``OAI21x1_ASAP7_75t_R`` 1
+   ``spare_gRC_mux``        ``AO22x1_ASAP7_75t_R``  1
+   ``spare_gRC_buf``        ``BUFx2_ASAP7_75t_R``   1
+   ``spare_gRC_tie``        ``TIELOx1_ASAP7_75t_R`` 1
+   ======================== ======================= =====
+
+``R`` and ``C`` are the row (0 to 4, south to north) and column (0 to 6,
+west to east) of the group. The AO22 serves as a 2:1 mux with one of the
+group's inverters on the select. Every input of the group is tied to the
+tie cell's net ``spare_gRC_lo``, every output is open, and the gates are
+under ``dont_touch`` and in no scan chain. There is no spare flop, so a
+change that needs a new register cannot be made in metal.
+
+``foxglove_brp.spares.txt`` has one line for each cell: the group, the
+instance, the cell and the lower left corner of the cell in um from the
+lower left corner of the die, for example::
+
+   # group instance cell x_um y_um (lower left), inputs tied low, outputs open
+   spare_g00 spare_g00_tie TIELOx1_ASAP7_75t_R 16.092 14.310
+   spare_g00 spare_g00_inv0 INVx2_ASAP7_75t_R 15.714 14.310
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A fix in metal keeps every base layer, so it can only rewire cells that
+are already placed. We would make one as follows:
+
+1. Write the fix as a netlist change and pick a group near the logic that
+   it changes, from the spare list.
+2. Disconnect the inputs that the fix uses from the group's tie net, and
+   leave the unused inputs tied.
+3. Connect the inputs and the output to the fix's nets, and disconnect the
+   pins that the fix replaces, in metal only.
+4. Route the changed nets incrementally, extract the parasitics again and
+   time the block at SS and FF.
+5. Keep the change as a script on the routed database, like the ECO of
+   1.1, with its own sign-off configuration and its ``[frozen]`` table.
+
+No metal-only change has been made on these spares yet.
+
 Estimates
 ---------
 

@@ -6,6 +6,9 @@ One row per run that decided something. Slacks are at the slow corner (SS,
 clock tree they are by ideal clocks, and the sign-off rows give the worst
 over both modes and all corners. Area is the standard-cell area without
 macros. The records beside this file give the paths and the reasoning.
+The ECO rows are timed in the layout tool on extracted parasitics, except
+the sign-off ones. A commit of ``none`` marks a trial in the working tree
+on the way to the next commit, and ``n/r`` a figure that was not recorded.
 
 .. table:: Runs
 
@@ -24,6 +27,14 @@ macros. The records beside this file give the paths and the reasoning.
    2026-12-24   c773394 routed, band 5%      +33.7     0         +6.6      0        0     11,357       ``floorplan.rst``
    2026-12-24   0068dbc routed, band 5% + M8 +33.7     0         +6.6      0        0     11,357       ``floorplan.rst``
    2026-12-24   0068dbc clean make signoff   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
+   2026-12-24   none    ECO, mean placement  -504      n/r       n/r       n/r      n/r   n/r          ``eco1.rst``
+   2026-12-24   none    ECO, median place    -36       n/r       n/r       n/r      n/r   n/r          ``eco1.rst``
+   2026-12-24   dad4255 ECO, 1 repair round  +10.6     0         n/r       n/r      0     n/r          ``eco1.rst``
+   2026-12-24   dad4255 ECO, sign-off subset +2.2      0         +7.5      n/r      0     11,398       ``eco1.rst``
+   2026-12-24   none    ECO, margin 30       -22       n/r       n/r       n/r      n/r   n/r          ``eco1.rst``
+   2026-12-24   fe6e645 ECO, 12_eco stage    -40.9     n/r       +6.5      n/r      0     n/r          ``eco1.rst``
+   2026-12-24   fe6e645 ECO, 2 repair rounds +23.3     0         n/r       n/r      0     n/r          ``eco1.rst``
+   2026-12-24   fe6e645 ECO, whole sign-off  +33.7     0         +7.5      n/r      0     11,398       ``eco1.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8
