@@ -53,9 +53,16 @@ Figures and verdict
 
 The figures are those of the recording run of the ECO at commit fe6e645,
 ``make eco-signoff SIGNOFF_ARGS=--record``, with the own checks and the
-views of the same run. Commit COMMIT is the release commit. No release
-run (``--release``) has been made on the ECO's configuration yet, and no
-clean ``make signoff`` of both releases from a fresh checkout.
+views of the same run. The release run, ``signoff run
+signoff/foxglove_brp-eco1.toml --release`` on that build at commit e3e6268
+(the commits after fe6e645 change documents and ``runs/`` only), gave
+SIGNOFF PASS with the release bars and the record compared (30 passed,
+``runs/excerpts/release_eco1_e3e6268.txt``). CI passed from a fresh clone of
+e3e6268 in 589 s. A clean ``make signoff`` of both releases from a fresh
+checkout was started and stopped before its end, for lack of session time,
+so it has not been run: the ECO's layout and sign-off have so far been built
+only on the working build, whose 1.0 database was made from the same 1.0
+sources.
 
 .. table:: Results of 1.1 beside 1.0
 

@@ -91,7 +91,12 @@ The run record is [runs/eco1.rst](runs/eco1.rst), the release note
 The recording run of the ECO at commit fe6e645 (`make eco-signoff
 SIGNOFF_ARGS=--record`) gave **SIGNOFF PASS** on the ECO's configuration
 `signoff/foxglove_brp-eco1.toml` (29 passed, `frozen` among them), and
-every own check passed on the ECO's layout.
+every own check passed on the ECO's layout. The release run on that build
+at commit e3e6268 (`signoff run signoff/foxglove_brp-eco1.toml --release`)
+gave **SIGNOFF PASS**, 30 passed with the record compared
+(`runs/excerpts/release_eco1_e3e6268.txt`). A clean `make signoff` of both
+releases from a fresh checkout has not been run (it was stopped for lack of
+session time), so 1.1 is signed off on the working build only.
 
 | figure | limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -168,9 +173,9 @@ ECO's alone. `make ci` also runs `lock`, `design` and `bench` on the ECO's
 configuration.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
-commit 5d9f866, with an empty HOME, a bare environment and an empty build
-folder, it passed in 447 s, against an aim of 20 minutes. That was before
-the ECO's checks joined it. The build folder is
+commit e3e6268, with the ECO's lock, design and bench included, an empty
+HOME, a bare environment and an empty build folder, it passed in 589 s,
+against an aim of 20 minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
