@@ -151,6 +151,7 @@ ci:
 include checks.mk
 include views.mk
 include eco.mk
+include eco2.mk
 
 # SIGNOFF_ARGS goes to both configurations, ECO_SIGNOFF_ARGS to the ECO's
 # alone. --record renews runs/signoff.csv, and --release runs the release
