@@ -165,34 +165,51 @@ Registers
 
 .. table:: Registers
 
-   ======= =========== ==== ============ ==============================================
-   address name        type reset        fields
-   ======= =========== ==== ============ ==============================================
-   0x00    ID          RO   0x46420002   identification (0x46420001 in release 1.0)
-   0x01    CONFIG      RW   0x00003F03   ``[1:0]`` transmit count minus one,
-                                         ``[13:8]`` candidate count minus one
-   0x02    NOISE       RW   0x00000000   ``[23:0]`` noise floor N0, in pair-power units
-   0x03    THRESHOLD   RW   0x00000800   ``[11:0]`` score threshold, signed
-   0x04    STATUS      RO   0x00000000   ``[3:0]`` lane N read side up,
-                                         ``[4]`` sequence open,
-                                         ``[31:16]`` sequences started
-   0x05    ERRORS      WC   0x00000000   ``[7:0]`` failed sequences,
-                                         ``[15:8]`` lists dropped,
-                                         ``[23:16]`` bad command packets,
-                                         each saturating at 255
-   ======= =========== ==== ============ ==============================================
+   ======= =========== ====== ============ ==============================================
+   address name        type   reset        fields
+   ======= =========== ====== ============ ==============================================
+   0x00    ID          RO     0x46420003   identification (0x46420002 in release 1.1,
+                                           0x46420001 in release 1.0)
+   0x01    CONFIG      RW     0x00003F03   ``[1:0]`` transmit count minus one,
+                                           ``[13:8]`` candidate count minus one
+   0x02    NOISE       RW     0x00000000   ``[23:0]`` noise floor N0, in pair-power units
+   0x03    THRESHOLD   RW     0x00000800   ``[11:0]`` score threshold, signed
+   0x04    STATUS      RO     0x00000000   ``[3:0]`` lane N read side up,
+                                           ``[4]`` sequence open,
+                                           ``[31:16]`` sequences started
+   0x05    ERRORS      RC/WC  0x00000000   ``[7:0]`` failed sequences,
+                                           ``[15:8]`` lists dropped,
+                                           ``[23:16]`` bad command packets,
+                                           each saturating at 255
+   ======= =========== ====== ============ ==============================================
 
 Unused bits read zero and ignore writes. Other addresses read zero and
 ignore writes. The reset threshold (-2048) lists every candidate.
 
-ERRORS (type WC) counts failed sequences, lists dropped (the drops that a
-list header reports, as they reach the list registers) and bad command
-packets. Each counter stops at 255. A write to ERRORS that completes clears
-all three counters, whatever the value written, so the MAC can read the
-error counts of each interval and clear them without a core reset. A write
-to ERRORS that a word with ``cmd_first`` cuts short counts as a bad packet
-and clears nothing. In release 1.0 ERRORS is read-only, ignores writes and
-is cleared only by ``core_rst_n``.
+ERRORS (type RC/WC) counts failed sequences, lists dropped (the drops that
+a list header reports, as they reach the list registers) and bad command
+packets. Each counter stops at 255. From release 1.2 a read of ERRORS
+clears all three counters, so each read returns the events since the read
+before it and the MAC never has to clear the register itself. The clear
+takes effect in the cycle in which the read's value is taken into the reply
+register, and the reply carries the counts from before that cycle. An
+event in that cycle is counted after the clear, so the value read plus the
+value of the next read account for every event, as long as no counter
+reaches 255 in between. A read that waits because the reply register still
+holds an earlier reply clears nothing until it is taken, and its value
+includes the events that happened while it waited. A bank read and a read
+of any other address clear nothing.
+
+A write to ERRORS that completes also clears all three counters, whatever
+the value written, as it does from release 1.1. A write to ERRORS that a
+word with ``cmd_first`` cuts short counts as a bad packet and clears
+nothing. In release 1.1 a read of ERRORS clears nothing, and in release 1.0
+ERRORS is read-only, ignores writes and is cleared only by ``core_rst_n``.
+
+For example, with three failed sequences counted, the MAC reads 0x00000003
+and the failed-sequence counter restarts from zero. If a fourth sequence
+fails in the cycle in which that read is taken, the read still returns
+0x00000003 and the next read returns 0x00000001.
 
 Meeting on one resource
 -----------------------
@@ -212,12 +229,21 @@ Meeting on one resource
   sequences.
 - List against reply. At a packet boundary a waiting list goes first, then
   a waiting register or bank reply.
-- Clear against counting. A failed sequence or a dropped list in the cycle
-  in which a write to ERRORS completes is counted after the clear, so no
-  event is lost. A bad packet cannot end in that cycle, because the parser
-  takes one command word a cycle and that word completes the write. The
-  nearest bad packets end two cycles before it (before the write's header)
-  and one cycle after it.
+- Clear against counting. ERRORS is cleared in the cycle in which a read
+  of it is taken into the reply register or a write to it completes. A
+  failed sequence or a dropped list in that cycle is counted after the
+  clear, so no event is lost. A bad packet cannot end in that cycle. The
+  parser takes one command word a cycle, and in the clearing cycle that
+  word is the read header or the write's value, which completes a good
+  packet. A packet that the read header cuts short is counted in the cycle
+  before, when the header first reaches the parser, and the header is
+  parsed in the next cycle. Around a read, the nearest bad packets end one
+  cycle before it and one cycle after it. Around a write, they end two
+  cycles before it (before the write's header) and one cycle after it.
+- Read against a full reply register. A read waits at the head of the input
+  buffer while the reply register holds a reply that has not yet left.
+  A read of ERRORS that waits clears nothing, and it clears in the cycle in
+  which it is finally taken.
 - Reset in mid-packet. A command packet cut by ``core_rst_n`` is lost: after
   the reset the block discards words until one with ``cmd_first``, and does
   not count them as bad packets. A result

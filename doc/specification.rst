@@ -257,12 +257,20 @@ each bad command packet. Each counter stops at 255.
 
 From release 1.1 a write to ERRORS that completes clears all three. It is
 decoded from the same write strobe and address as the other registers, and
-adds no register. A failure or a drop in the clearing cycle loads the
-counter with that cycle's count in place of zero, so we lose no event. No
-bad packet can end in that cycle, since the parser takes one word a cycle
-and the write's last word is the one that it takes. ID reads 0x46420002 in
-release 1.1 and 0x46420001 in release 1.0, where only ``core_rst_n`` clears
-the counters.
+adds no register. From release 1.2 a read of ERRORS clears them too (read
+to clear), in the cycle in which the parser loads the reply register with
+the read's value. That clear is decoded from the reply register's load
+strobe, the read opcode and the address in the header, so the reply holds
+the counts from before the clear. A read that waits for the reply register
+is not loaded and clears nothing, and a bank read loads the reply register
+with a bank word and clears nothing either.
+
+A failure or a drop in a clearing cycle loads the counter with that
+cycle's count in place of zero, so we lose no event. No bad packet can end
+in that cycle, since the parser takes one word a cycle and the word that it
+takes then is the one that completes the read or the write. ID reads
+0x46420003 in release 1.2, 0x46420002 in release 1.1 and 0x46420001 in
+release 1.0, where only ``core_rst_n`` clears the counters.
 
 Elastic buffers
 ---------------
