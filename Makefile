@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff clean FORCE
+.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff eco2-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -141,11 +141,12 @@ ci:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
 	$(MAKE) eco-source && signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
+	$(MAKE) eco2-source && signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts
-# 1.0 first, then the ECO on its database. The routed DEF and the GDS are
+# 1.0 first, then the 1.1 ECO on its database, then the 1.2 ECO on 1.1's. The routed DEF and the GDS are
 # the last layout stages' outputs. The project's own checks and the views
 # run after the command, also when it fails.
 include checks.mk
@@ -153,18 +154,21 @@ include views.mk
 include eco.mk
 include eco2.mk
 
-# SIGNOFF_ARGS goes to both configurations, ECO_SIGNOFF_ARGS to the ECO's
-# alone. --record renews runs/signoff.csv, and --release runs the release
+# SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
+# ECO2_SIGNOFF_ARGS to one ECO's alone. --record renews runs/signoff.csv, and --release runs the release
 # bars. The command takes only one of the two in a run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
+ECO2_SIGNOFF_ARGS ?=
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)-$(ECO).toml
+ECO2_SIGNOFF_CONFIG := signoff/$(TOP)-$(ECO2).toml
 
 signoff:
 	status=0; \
 	$(MAKE) base-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 base-signoff: $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.spef $(GDS)
@@ -181,7 +185,14 @@ eco-signoff: $(ECO_SYNTH) $(addprefix $(ECO_DIR)/pnr/,final.def final.spef spare
 	$(MAKE) eco-views || status=1; \
 	exit $$status
 
+eco2-signoff: $(ECO2_SYNTH) $(addprefix $(ECO2_DIR)/pnr/,final.def final.spef) $(ECO2_DIR)/gds/$(TOP).gds
+	status=0; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
+	$(MAKE) eco2-views || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO)
+	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2)
 
 FORCE:

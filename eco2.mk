@@ -44,3 +44,102 @@ $(ECO2_SYNTH): $(STAMPS)/eco2_synth.sum
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(@D) $(ECO2_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# Patch
+# The 1.1 and 1.2 syntheses are compared register by register with the 1.1
+# loop, whose comparisons name the changed end points and give a witness for
+# each. The patch itself is made on the 1.1 layout netlist from spare cells.
+ECO2_PATCH_DIR := $(ECO2_DIR)/patch
+ECO2_PATCH_TCL := $(ECO2_PATCH_DIR)/patch.tcl
+ECO2_BASE := build/$(ECO)/pnr
+ECO2_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+
+$(ECO2_BASE)/final.v: $(ECO2_BASE)/final.odb
+	$(call layout_netlist,$<,$@)
+
+STAMP_FILES_eco2_compare = scripts/eco_patch.py $(ECO_SYNTH) $(ECO2_SYNTH) $(ECO2_BASE)/final.v
+STAMP_TEXT_eco2_compare = $(ECO2) $(COMPARE_NETLISTS)
+$(STAMPS)/eco2_compare.sum: $(ECO_SYNTH) $(ECO2_SYNTH) $(ECO2_BASE)/final.v
+
+$(ECO2_DIR)/compare/patch.txt: $(STAMPS)/eco2_compare.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(ECO_SYNTH) --new $(ECO2_SYNTH) --layout $(ECO2_BASE)/final.v \
+	  --lef $(ECO_LEFS) --compare "$(COMPARE_NETLISTS)" --work $(@D) --prefix $(ECO2)_ \
+	  --tcl $(@D)/cones.tcl --report $@.new > $(@D)/compare.log 2>&1 || { tail -20 $(@D)/compare.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(@D)/compare.log
+
+# Arrival and slack of every net of 1.1 at the slow corner, by which the
+# patch chooses among equal nets and where the new signal enters
+ECO2_NET_TIMING := $(ECO2_DIR)/compare/net_timing.txt
+STAMP_FILES_eco2_net_timing = scripts/net_timing.tcl constraints/func.sdc $(ECO2_BASE)/final.def $(ECO2_BASE)/final.spef
+STAMP_TEXT_eco2_net_timing = $(LAYOUT_VERSION)
+$(STAMPS)/eco2_net_timing.sum: $(ECO2_BASE)/final.def $(ECO2_BASE)/final.spef
+
+$(ECO2_NET_TIMING): $(STAMPS)/eco2_net_timing.sum $(ECO2_DIR)/compare/patch.txt
+	DEF=$(ECO2_BASE)/final.def SPEF=$(ECO2_BASE)/final.spef MODE=func CORNER=slow REPORT=$@ \
+	  $(TIME_SESSION) scripts/net_timing.tcl > $(@D)/net_timing.log 2>&1 || { tail -20 $(@D)/net_timing.log; exit 1; }
+
+STAMP_FILES_eco2_patch = scripts/eco2_patch.py scripts/eco_patch.py $(ECO2_DIR)/compare/patch.txt $(ECO2_SYNTH) \
+  $(ECO2_BASE)/final.v $(ECO2_BASE)/final.def $(ECO2_BASE)/spares.txt $(ECO2_NET_TIMING)
+STAMP_TEXT_eco2_patch = $(ECO2)
+$(STAMPS)/eco2_patch.sum: $(ECO2_DIR)/compare/patch.txt $(ECO2_BASE)/final.def $(ECO2_BASE)/spares.txt $(ECO2_NET_TIMING)
+
+.PHONY: eco2-patch
+eco2-patch: $(ECO2_PATCH_TCL)
+
+$(ECO2_PATCH_TCL): $(STAMPS)/eco2_patch.sum
+	rm -rf $(ECO2_PATCH_DIR)
+	mkdir -p $(ECO2_PATCH_DIR)
+	python3 scripts/eco2_patch.py --compare $(ECO2_DIR)/compare/compare_* --new $(ECO2_SYNTH) \
+	  --layout $(ECO2_BASE)/final.v --def $(ECO2_BASE)/final.def --spares $(ECO2_BASE)/spares.txt \
+	  --liberty $(ECO2_LIBERTY) --lef $(ECO_LEFS) --timing $(ECO2_NET_TIMING) --prefix $(ECO2)_ \
+	  --tcl $@.new --report $(ECO2_PATCH_DIR)/patch.txt \
+	  --netlist $(ECO2_PATCH_DIR)/patched.v > $(ECO2_PATCH_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_PATCH_DIR)/patch.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(ECO2_PATCH_DIR)/patch.log
+
+# Own checks
+# The 1.0 checks on the 1.2 layout and source copy, and the slack of the
+# changed end points in the project's own timing sessions
+ECO2_CHECKS := $(ECO2_DIR)/checks
+ECO2_SLACK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(ECO2_CHECKS)/slack/endpoints_$(mode)_$(corner).rpt))
+
+.PHONY: eco2-own-checks eco2-slack eco2-views
+
+eco2-own-checks: eco2-source
+	status=0; \
+	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO2_CHECKS) CHECK_STAMP=$(ECO2)_timing_checks \
+	  CHECK_DEF=$(ECO2_DIR)/pnr/final.def CHECK_PLACED=$(ECO2_DIR)/pnr/final.def \
+	  CHECK_RTL="$(ECO2_RTL)" CHECK_TB_DIR=$(ECO2_SRC)/tb || status=1; \
+	$(MAKE) --no-print-directory eco2-slack || status=1; \
+	$(MAKE) --no-print-directory eco2-masks || status=1; \
+	exit $$status
+
+$(ECO2_PATCH_DIR)/endpoints.txt: $(ECO2_PATCH_TCL)
+	grep -E '^  \S+/D$$' $(ECO2_PATCH_DIR)/patch.txt | sed 's/^ *//' > $@
+	test -s $@
+
+STAMP_FILES_eco2_slack = scripts/endpoint_slack.tcl $(CONSTRAINTS) $(ECO2_DIR)/pnr/final.def $(ECO2_DIR)/pnr/final.spef \
+  $(ECO2_PATCH_DIR)/endpoints.txt
+STAMP_TEXT_eco2_slack = $(LAYOUT_VERSION)
+$(STAMPS)/eco2_slack.sum: $(ECO2_DIR)/pnr/final.def $(ECO2_DIR)/pnr/final.spef $(ECO2_PATCH_DIR)/endpoints.txt
+
+$(ECO2_CHECKS)/slack/sessions.done: $(STAMPS)/eco2_slack.sum
+	@mkdir -p $(@D)
+	rm -f $@ $(ECO2_SLACK_REPORTS)
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    DEF=$(ECO2_DIR)/pnr/final.def SPEF=$(ECO2_DIR)/pnr/final.spef MODE=$$mode CORNER=$$corner \
+	      ENDPOINTS=$(ECO2_PATCH_DIR)/endpoints.txt REPORT=$(@D)/endpoints_$${mode}_$$corner.rpt \
+	      $(TIME_SESSION) scripts/endpoint_slack.tcl > $(@D)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(@D)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	touch $@
+
+eco2-slack: $(ECO2_CHECKS)/slack/sessions.done
+	python3 scripts/endpoint_summary.py $(ECO2_SLACK_REPORTS) | tee $(ECO2_CHECKS)/slack/endpoints.txt

@@ -11,6 +11,8 @@ A TOUCHED file lists net names one a line; a stage record's lines
 import re
 import sys
 
+CLOCK_NETS = set()
+
 
 def nets(path):
     text = open(path).read()
@@ -26,6 +28,9 @@ def nets(path):
         routed = rest.find("+ ROUTED")
         wiring[name] = " ".join(rest[routed:].split()) if routed >= 0 else ""
         pins[name] = re.findall(r"\( (\S+) (\S+) \)", rest[:routed] if routed >= 0 else rest)
+        use = re.search(r"\+ USE (\w+)", rest)
+        if use and use.group(1) != "SIGNAL":
+            CLOCK_NETS.add(name)
     return wiring, pins
 
 
@@ -55,6 +60,9 @@ def main():
     print(f"  new nets: {len([name for name in changed if name not in start])}")
     print(f"  neighbours that the router rerouted as well: {len(neighbours)}")
     print(f"nets removed: {len(removed)}")
+    # The frozen check of sign-off counts signal nets only, removed ones too
+    counted = {name for name in changed | removed if name not in CLOCK_NETS}
+    print(f"signal nets whose wiring differs, new or removed (as the frozen check counts them): {len(counted)}")
     for name in neighbours:
         print(f"  neighbour {name}")
 
