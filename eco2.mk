@@ -117,6 +117,7 @@ eco2-own-checks: eco2-source
 	  CHECK_RTL="$(ECO2_RTL)" CHECK_TB_DIR=$(ECO2_SRC)/tb || status=1; \
 	$(MAKE) --no-print-directory eco2-slack || status=1; \
 	$(MAKE) --no-print-directory eco2-masks || status=1; \
+	$(MAKE) --no-print-directory eco2-probes || status=1; \
 	exit $$status
 
 $(ECO2_PATCH_DIR)/endpoints.txt: $(ECO2_PATCH_TCL)
@@ -143,3 +144,25 @@ $(ECO2_CHECKS)/slack/sessions.done: $(STAMPS)/eco2_slack.sum
 
 eco2-slack: $(ECO2_CHECKS)/slack/sessions.done
 	python3 scripts/endpoint_summary.py $(ECO2_SLACK_REPORTS) | tee $(ECO2_CHECKS)/slack/endpoints.txt
+
+# Coincidence probes of the bench
+# Sign-off's bench may not reach inside the design, so the runs whose events
+# are aimed at the cycle of a clear of ERRORS are repeated on the RTL with
+# the probes on the host's signals, which must see every aim met.
+ECO2_PROBES := $(ECO2_CHECKS)/probes
+PROBE_COUNT := 7
+
+.PHONY: eco2-probes
+eco2-probes: eco2-source
+	rm -rf $(ECO2_PROBES)
+	mkdir -p $(ECO2_PROBES)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFOXGLOVE_BRP_PROBES \
+	  --top-module foxglove_brp_tb --Mdir $(ECO2_PROBES)/obj -o bench -I$(ECO2_SRC)/rtl $(ECO2_RTL) models/*.v \
+	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO2_SRC)/tb/foxglove_brp_tb.sv \
+	  > $(ECO2_PROBES)/build.log 2>&1 || { tail -20 $(ECO2_PROBES)/build.log; exit 1; }
+	$(ECO2_PROBES)/obj/bench +test=readback > $(ECO2_PROBES)/readback.log 2>&1 || { tail -20 $(ECO2_PROBES)/readback.log; exit 1; }
+	grep -q '^BENCH PASS' $(ECO2_PROBES)/readback.log || { grep -m 5 'BENCH FAIL' $(ECO2_PROBES)/readback.log; exit 1; }
+	test "$$(grep -c '^BENCH coincide' $(ECO2_PROBES)/readback.log)" -eq $(PROBE_COUNT) \
+	  || { echo "eco2-probes: $(PROBE_COUNT) coincidence lines expected"; grep '^BENCH coincide' $(ECO2_PROBES)/readback.log; exit 1; }
+	grep '^BENCH coincide' $(ECO2_PROBES)/readback.log
+	@echo "eco2-probes: pass, every aimed clear met its event"

@@ -271,9 +271,9 @@
 +aimed at the cycle of a clear of ERRORS met that clear, on the host's own
 +signals (see Clears in the cycle of an event). Only RTL runs can take the
 +define, because the names do not exist in a netlist, and sign-off builds
-+the bench without it, since its bench must not reach inside the design. The
-+probe runs are therefore made by hand, from the project root, on the 1.2
-+copy::
++the bench without it, since its bench must not reach inside the design.
++``make eco2-probes`` repeats ``readback`` with the probes on the 1.2 copy,
++from the project root, and fails unless all seven aims are met. In short::
 +
 +   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 +     -DFOXGLOVE_BRP_PROBES --top-module foxglove_brp_tb --Mdir build/probes \
