@@ -102,6 +102,102 @@ $(ECO2_PATCH_TCL): $(STAMPS)/eco2_patch.sum
 	mv $@.new $@
 	tail -1 $(ECO2_PATCH_DIR)/patch.log
 
+# Metal-only layout
+# The patch rewires spare cells on the final 1.1 database. Only the nets whose
+# pins changed lose their wiring; they are routed in a scratch session where
+# every other net is held as special wiring, on the lowest top layer that
+# routes clean, and spliced back into the patched DEF.
+ECO2_PNR := $(ECO2_DIR)/pnr
+ECO2_START := $(ECO_PNR)/final.odb
+ECO2_THREADS := 4
+
+.PHONY: eco2-patched eco2-final eco2-extract eco2-gds
+
+STAMP_FILES_eco2_patched = flow/eco2_patch.tcl flow/settings.tcl flow/config.mk $(ECO2_START) $(ECO2_PATCH_TCL)
+STAMP_TEXT_eco2_patched = $(LAYOUT_VERSION) $(ECO2_THREADS)
+$(STAMPS)/eco2_patched.sum: $(ECO2_START) $(ECO2_PATCH_TCL)
+
+eco2-patched: $(ECO2_PNR)/13_patched.def
+
+$(ECO2_PNR)/13_patched.def $(ECO2_PNR)/13_patched_nets.txt: LAYOUT_THREADS = $(ECO2_THREADS)
+$(ECO2_PNR)/13_patched_nets.txt: $(ECO2_PNR)/13_patched.def ;
+
+# The start must be the 1.1 that shipped: its layout is checked against the
+# digest in runs/ before the patch goes in.
+$(ECO2_DIR)/start_checked.txt: $(ECO2_START) $(ECO_PNR)/final.def $(ECO_GDS) $(RELEASE_DIGEST) scripts/layout_digest.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_digest.py check $(ECO_PNR)/final.def $(ECO_GDS) $(RELEASE_DIGEST) > $@.new 2>&1 \
+	  || { tail -30 $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+$(ECO2_PNR)/13_patched.def: $(STAMPS)/eco2_patched.sum | $(ECO2_DIR)/start_checked.txt
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(ECO2_PNR) ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_PATCH_TCL) $(LAYOUT) flow/eco2_patch.tcl \
+	  > $(ECO2_PNR)/13_patched.log 2>&1 || { tail -20 $(ECO2_PNR)/13_patched.log; exit 1; }
+	cat $(ECO2_PNR)/13_patched_record.txt
+
+# Scratch routing of the touched nets
+STAMP_FILES_eco2_route = flow/eco2_route.tcl flow/settings.tcl flow/config.mk $(ECO2_PNR)/13_patched.def \
+  $(ECO2_PNR)/13_patched_nets.txt
+STAMP_TEXT_eco2_route = $(LAYOUT_VERSION) $(ECO2_THREADS)
+$(STAMPS)/eco2_route.sum: $(ECO2_PNR)/13_patched.def $(ECO2_PNR)/13_patched_nets.txt
+
+$(ECO2_PNR)/14_route.def: LAYOUT_THREADS = $(ECO2_THREADS)
+$(ECO2_PNR)/14_route.def: $(STAMPS)/eco2_route.sum
+	rm -f $(ECO2_PNR)/14_route_*.rpt
+	RESULTS_DIR=$(ECO2_PNR) $(LAYOUT) flow/eco2_route.tcl > $(ECO2_PNR)/14_route.log 2>&1 \
+	  || { tail -20 $(ECO2_PNR)/14_route.log; cat $(ECO2_PNR)/14_route_record.txt; exit 1; }
+	cat $(ECO2_PNR)/14_route_record.txt
+
+# Splice, and the final database
+# The database is read back and every net outside the touched ones is
+# compared with the 1.1 DEF, together with cells and pins. Any difference
+# stops the build; final_wiring.txt names the nets.
+STAMP_FILES_eco2_splice = scripts/eco2_wiring.py $(ECO2_PNR)/13_patched.def $(ECO2_PNR)/14_route.def
+STAMP_TEXT_eco2_splice = $(ECO2)
+$(STAMPS)/eco2_splice.sum: $(ECO2_PNR)/14_route.def
+
+$(ECO2_PNR)/final.def: $(STAMPS)/eco2_splice.sum
+	python3 scripts/eco2_wiring.py splice --patched $(ECO2_PNR)/13_patched.def --routed $(ECO2_PNR)/14_route.def \
+	  --nets $(ECO2_PNR)/13_patched_nets.txt --out $@
+
+STAMP_FILES_eco2_finish = flow/eco2_finish.tcl flow/settings.tcl flow/config.mk scripts/eco2_wiring.py \
+  $(ECO2_START) $(ECO_PNR)/final.def $(ECO2_PNR)/final.def
+STAMP_TEXT_eco2_finish = $(LAYOUT_VERSION) $(ECO2_THREADS)
+$(STAMPS)/eco2_finish.sum: $(ECO2_START) $(ECO_PNR)/final.def $(ECO2_PNR)/final.def
+
+eco2-final: $(ECO2_PNR)/final.def $(ECO2_PNR)/final.odb
+
+$(ECO2_PNR)/final.odb: LAYOUT_THREADS = $(ECO2_THREADS)
+$(ECO2_PNR)/final.odb: $(STAMPS)/eco2_finish.sum
+	RESULTS_DIR=$(ECO2_PNR) ECO2_START=$(ECO2_START) $(LAYOUT) flow/eco2_finish.tcl > $(ECO2_PNR)/final.log 2>&1 \
+	  || { tail -20 $(ECO2_PNR)/final.log; exit 1; }
+	python3 scripts/eco2_wiring.py compare --start $(ECO_PNR)/final.def --final $(ECO2_PNR)/final_readback.def \
+	  --nets $(ECO2_PNR)/13_patched_nets.txt --report $(ECO2_PNR)/final_wiring.txt
+	tail -1 $(ECO2_PNR)/final_wiring.txt
+
+# Parasitics of the final database
+STAMP_FILES_eco2_extract_final = flow/eco_extract.tcl flow/settings.tcl flow/config.mk $(ECO2_PNR)/final.odb
+STAMP_TEXT_eco2_extract_final = $(LAYOUT_VERSION) $(ECO2_THREADS)
+$(STAMPS)/eco2_extract_final.sum: $(ECO2_PNR)/final.odb
+
+eco2-extract: $(ECO2_PNR)/final.spef
+
+$(ECO2_PNR)/final.spef: LAYOUT_THREADS = $(ECO2_THREADS)
+$(ECO2_PNR)/final.spef: $(STAMPS)/eco2_extract_final.sum
+	RESULTS_DIR=$(ECO2_PNR) EXTRACT_STAGE=final $(LAYOUT) flow/eco_extract.tcl > $(ECO2_PNR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO2_PNR)/extract.log; exit 1; }
+
+# GDS, from the DEF that passed the comparison
+ECO2_GDS := $(ECO2_DIR)/gds/$(TOP).gds
+eco2-gds: $(ECO2_GDS)
+
+$(ECO2_GDS): $(ECO2_PNR)/final.def $(ECO2_PNR)/final.odb flow/gds.py flow/config.mk
+	@mkdir -p $(@D)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd config=flow/config.mk > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
 # Own checks
 # The 1.0 checks on the 1.2 layout and source copy, and the slack of the
 # changed end points in the project's own timing sessions
@@ -109,6 +205,12 @@ ECO2_CHECKS := $(ECO2_DIR)/checks
 ECO2_SLACK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(ECO2_CHECKS)/slack/endpoints_$(mode)_$(corner).rpt))
 
 .PHONY: eco2-own-checks eco2-slack eco2-views
+
+# The 1.2 views, from its final layout, with the spare list marking the
+# spares it used
+eco2-views: $(ECO2_DIR)/pnr/spares.txt
+	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO2_DIR)/views VIEW_SOURCE=$(ECO2_DIR)/pnr \
+	  VIEW_GDS=$(ECO2_GDS) VIEW_SPARES=$(ECO2_DIR)/pnr/spares.txt VIEW_STAMP=$(ECO2)_views
 
 eco2-own-checks: eco2-source
 	status=0; \
