@@ -152,6 +152,7 @@ ci:
 include checks.mk
 include views.mk
 include eco.mk
+include digest.mk
 include eco2.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
