@@ -268,3 +268,18 @@ eco2-probes: eco2-source
 	  || { echo "eco2-probes: $(PROBE_COUNT) coincidence lines expected"; grep '^BENCH coincide' $(ECO2_PROBES)/readback.log; exit 1; }
 	grep '^BENCH coincide' $(ECO2_PROBES)/readback.log
 	@echo "eco2-probes: pass, every aimed clear met its event"
+
+# Pictures of the change for the documents, committed; remake them with
+# make eco2-doc-images. The used spares are yellow and the cells whose pins
+# moved onto their outputs cyan.
+ECO2_USED = $(shell awk '/^spares used/{on=1; next} /^load pins moved/{on=0} on && $$1 ~ /^spare_/ {print $$1}' $(ECO2_PATCH_DIR)/patch.txt)
+ECO2_MOVED = $(shell awk '/^load pins moved/{on=1; next} on && NF == 3 {split($$1, part, "/"); print part[1]}' $(ECO2_PATCH_DIR)/patch.txt | sort -u)
+
+.PHONY: eco2-doc-images
+eco2-doc-images: $(ECO2_PNR)/final.def flow/eco_image.tcl scripts/eco_picture.py
+	@mkdir -p $(ECO2_DIR)/images doc/images
+	test -n "$(ECO2_USED)"
+	IMAGE_DEF=$< IMAGE_FILE=$(ECO2_DIR)/images/patch.png IMAGE_REGION=patch IMAGE_CELLS="$(ECO2_USED) $(ECO2_MOVED)" \
+	  $(ECO_DRAW) > $(ECO2_DIR)/images/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/images/patch.log; exit 1; }
+	python3 scripts/eco_picture.py $< $(ECO2_DIR)/images/patch.png doc/images/$(ECO2)_patch.png \
+	  $(foreach cell,$(ECO2_USED),$(cell)=yellow) $(foreach cell,$(ECO2_MOVED),$(cell)=cyan)

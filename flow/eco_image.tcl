@@ -15,12 +15,20 @@ set options {}
 lappend options -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}
 lappend options -display_option {{Instances/Physical/*} false}
 
+# IMAGE_CELLS, glob patterns of the cells that the patch region frames
+set patterns [expr {[info exists ::env(IMAGE_CELLS)] ? $::env(IMAGE_CELLS) : "eco1_*"}]
 if {$::env(IMAGE_REGION) eq "patch"} {
   set names {}
   foreach inst [$block getInsts] {
-    if {[string match eco1_* [$inst getName]]} {
-      lappend names [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend names [$inst getName]
+        break
+      }
     }
+  }
+  if {[llength $names] == 0} {
+    error "image: no cell matches $patterns"
   }
   set x0 1e12
   set y0 1e12
