@@ -220,6 +220,7 @@ eco2-own-checks: eco2-source
 	$(MAKE) --no-print-directory eco2-slack || status=1; \
 	$(MAKE) --no-print-directory eco2-masks || status=1; \
 	$(MAKE) --no-print-directory eco2-probes || status=1; \
+	$(MAKE) --no-print-directory eco2-view-compare || status=1; \
 	exit $$status
 
 $(ECO2_PATCH_DIR)/endpoints.txt: $(ECO2_PATCH_TCL)
@@ -283,3 +284,10 @@ eco2-doc-images: $(ECO2_PNR)/final.def flow/eco_image.tcl scripts/eco_picture.py
 	  $(ECO_DRAW) > $(ECO2_DIR)/images/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/images/patch.log; exit 1; }
 	python3 scripts/eco_picture.py $< $(ECO2_DIR)/images/patch.png doc/images/$(ECO2)_patch.png \
 	  $(foreach cell,$(ECO2_USED),$(cell)=yellow) $(foreach cell,$(ECO2_MOVED),$(cell)=cyan)
+
+# Abstract and timing models against 1.1's views, which chip integration
+# already has: what it must judge again
+.PHONY: eco2-view-compare
+eco2-view-compare:
+	$(MAKE) --no-print-directory eco-views eco2-views
+	python3 scripts/compare_views.py $(ECO_DIR)/views $(ECO2_DIR)/views | tee $(ECO2_DIR)/views/compare.txt

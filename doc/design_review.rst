@@ -6,8 +6,9 @@ by working concrete cases through it. Rows R1 to R10 come from that review,
 R11, R17 and R18 from working out the correlator and window at the start of
 the RTL, R12 to R16 from a second review of the plan, and R19 from the
 routed layout. Rows E1 to E5 come from a review of the plan for release
-1.1, the ECO on the routed 1.0 database, held in the same way before its
-work began. Each row names the test or run that covers it;
+1.1, the ECO on the routed 1.0 database, and rows M1 to M5 from a review
+of the plan for release 1.2, the metal-only ECO on the routed 1.1
+database, each held in the same way before its work began. Each row names the test or run that covers it;
 ``tests/README.rst`` maps the bench runs to these rows.
 
 .. list-table::
@@ -275,6 +276,72 @@ work began. Each row names the test or run that covers it;
      - Bench run ``readback`` of the ECO: bad packets in the nearest
        cycles before and after a clearing write, and a failed sequence and
        a dropped list each in the cycle of a clearing write.
+   * - M1
+     - With 1.1 the MAC reads ERRORS and then writes it to clear. Every
+       failure, drop or bad packet between the read and the write, tens of
+       cycles across the die, is lost, and a clear by write of one counter
+       at a time would lose them too.
+     - high
+     - ERRORS is cleared by the read that takes its value into the reply
+       register, and an event in that cycle counts after the clear, so one
+       read and the next account for every event. A read that waits for the
+       reply register clears nothing until it is taken. The write clear of
+       1.1 stays.
+     - Bench run ``readback`` of release 1.2 (every counter at 255 read
+       and read again, each counter counted and read twice, events in the
+       cycle of a clearing read, a read waiting behind a full reply
+       register, bank and other reads that clear nothing); host unit bench.
+   * - M2
+     - The layout netlist has stitched scan chains and live ``scan_out``
+       ports that the synthesized netlists lack, so a register comparison
+       of the 1.1 layout with the 1.2 synthesis stops on them or copies
+       thousands of cones.
+     - medium
+     - The changed end points come from comparing the 1.1 and 1.2
+       syntheses register by register. The patch is then made on the 1.1
+       layout netlist, and sign-off's equivalence check compares the
+       result with the 1.2 synthesis in functional mode.
+     - Run record ECO 2 (25 end points in three comparisons); ``equiv`` in
+       the sign-off run of the 1.2 layout.
+   * - M3
+     - The router moves neighbouring nets and clock trunks and ignores
+       FIXED wiring, and lowering the top layer on a routed database stops
+       at the old guides, so the masks that a metal-only change leaves
+       uncut cannot be chosen by a router setting.
+     - high
+     - Every untouched net is held as special wiring in a scratch session
+       read from the DEF, only the touched nets are routed, on the lowest
+       top layer that routes clean, and their wiring is spliced into the
+       patched DEF. Every untouched net is compared with 1.1, the
+       ``[frozen]`` table compares the layers above the highest changed
+       one, and the GDS is compared with 1.1 layer by layer.
+     - Run record ECO 2 (0 untouched nets changed, new wiring up to M4,
+       masks M2 to M6); ``make eco2-masks``; ``frozen`` in the sign-off run
+       of the 1.2 layout.
+   * - M4
+     - 1.1 was signed off on a working build, and its ECO stage depends on
+       its thread count, so the 1.1 that 1.2 starts from may differ from
+       the one signed off without any check noticing.
+     - medium
+     - A digest of the 1.1 release layout (every cell with master and
+       place, fill included, and a hash of each GDS layer) is kept in
+       ``runs/``, and the 1.2 stage runs only after its start matches it.
+     - Run record Release 1.1 digest, masks and spare cells (a clean
+       rebuild matches; the 1.0 layout fails against it); the start check
+       of the 1.2 stage.
+   * - M5
+     - A same-cycle guard that leans on a second clear, or on idle counts
+       measured once from a trace, stops guarding when the clear or the
+       latency changes, and a read clear cannot be followed by a second
+       clear for three cycles.
+     - medium
+     - Every run that aims an event at the cycle of a clear checks that the
+       two met, on the host's own signals in RTL runs, and the netlist runs
+       replay the same stimulus cycle for cycle. The idle counts were taken
+       again from a trace of 1.2, and each aimed run was seen to fail with
+       its count moved by one cycle.
+     - ``make eco2-probes`` (seven aims met); ``tests/README.rst``, Idle
+       counts moved by one cycle.
 
 Checked and found to hold in the first review: the window memory rotation
 (each write of subfield ``k + 1`` lands on an address read by subfield ``k``
