@@ -370,7 +370,7 @@ def main():
 
     # The fan-in cone of the changed points, and the gates that lead only to them
     netlist = layout.netlist
-    cone_cells, order = set(), []
+    cone_cells = set()
     stack = [layout_ends[name] for name in changed]
     seen = set()
     while stack:
@@ -425,7 +425,7 @@ def main():
 
     # Each cone net: where forcing it to 0 or 1 on its movable loads gives the target
     consumers = defaultdict(list)
-    for cell in cone_cells:
+    for cell in sorted(cone_cells):
         master, pins = netlist.cells[cell]
         for pin, net in pins.items():
             if directions[master].get(pin) == "INPUT":
