@@ -461,20 +461,64 @@ A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
 A fix in metal keeps every base layer, so it can only rewire cells that
-are already placed. We would make one as follows:
+are already placed. Release 1.2 made one on these spares, all by make on
+the routed 1.1 database:
 
-1. Write the fix as a netlist change and pick a group near the logic that
-   it changes, from the spare list.
-2. Disconnect the inputs that the fix uses from the group's tie net, and
-   leave the unused inputs tied.
-3. Connect the inputs and the output to the fix's nets, and disconnect the
-   pins that the fix replaces, in metal only.
-4. Route the changed nets incrementally, extract the parasitics again and
-   time the block at SS and FF.
-5. Keep the change as a script on the routed database, like the ECO of
-   1.1, with its own sign-off configuration and its ``[frozen]`` table.
+1. The 1.1 layout is checked against the digest of the 1.1 release in
+   ``runs/``, so that the change starts from the layout that shipped.
+2. The changed register inputs come from comparing the old and new
+   syntheses register by register, not the layout netlist, whose scan
+   chains get in the way.
+3. ``scripts/eco2_patch.py`` mends each group of changed points at one net
+   of the layout netlist, with gates of the spare functions and nets that
+   the layout already has, and gives each gate the free spare of its
+   function nearest the centre of its connections. It checks the patched
+   netlist against the new synthesis by simulation; sign-off's
+   equivalence check is the proof.
+4. The spares' inputs are taken off the tie net and connected, and the
+   moved load pins are reconnected. No cell is added, removed, moved or
+   resized, and the stage fails if one is.
+5. Only the touched nets lose their wiring. They are routed in a scratch
+   session read from the DEF, with every other net held as special
+   wiring, on the lowest top layer that routes clean, and spliced back
+   into the patched DEF. Every untouched net is compared with the start.
+6. The result is extracted and timed at SS and FF in both modes, the GDS
+   is compared with the start layer by layer (the masks to cut), and the
+   change is signed off with its own configuration, whose ``[frozen]``
+   table keeps the base layers and the layers above the highest one that
+   changed.
 
-No metal-only change has been made on these spares yet.
+For 1.2 this took four spares of ``spare_g26``, ten nets and the masks M2
+to M6 and V1 to V5, and passed every check but setup timing: the change
+sits on the block's tightest path, and no patch from the spares met it
+(run record ECO 2). A change that touches the clear of the error counters
+cannot be made in metal on this layout.
+
+Release 1.2 (not released)
+--------------------------
+
+The 1.2 candidate keeps the pin map, the abstract's pins and obstructions
+(equal to 1.1's up to the order of the pins in the file) and every port
+arc of the Liberty models. Its models differ from 1.1's only in the
+minimum period of ``core_clk`` (1,211.1 ps at SS against 976.8 ps), the
+internal path that misses. ``make eco2-views`` writes its views into
+``build/eco2/views``, and ``foxglove_brp.spares.txt`` there has a sixth
+column, ``used``, which marks the four cells that 1.2 took (``spare_g26``
+``mux``, ``aoi``, ``inv0`` and ``inv1``; its tie cell now serves the six
+gates left). After 1.2 these groups with free gates are nearest the host
+unit's centroid at (204.5, 44.0) um:
+
+.. table:: Spare groups nearest the host unit after 1.2
+
+   ============= ========== ===============
+   group         free gates distance (um)
+   ============= ========== ===============
+   ``spare_g16`` 10         6.1
+   ``spare_g26`` 6          24.5
+   ``spare_g06`` 10         29.9
+   ``spare_g15`` 10         38.5
+   ``spare_g25`` 10         43.2
+   ============= ========== ===============
 
 Estimates
 ---------

@@ -7,7 +7,8 @@ clock tree they are by ideal clocks, and the sign-off rows give the worst
 over both modes and all corners. Area is the standard-cell area without
 macros. The records beside this file give the paths and the reasoning.
 The ECO rows are timed in the layout tool on extracted parasitics, except
-the sign-off ones. A commit of ``none`` marks a trial in the working tree
+the sign-off ones and the first row of ECO 2, which was timed on the 1.1
+parasitics with the new nets unannotated. A commit of ``none`` marks a trial in the working tree
 on the way to the next commit, and ``n/r`` a figure that was not recorded.
 
 .. table:: Runs
@@ -35,6 +36,12 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-24   fe6e645 ECO, 12_eco stage    -40.9     n/r       +6.5      n/r      0     n/r          ``eco1.rst``
    2026-12-24   fe6e645 ECO, 2 repair rounds +23.3     0         n/r       n/r      0     n/r          ``eco1.rst``
    2026-12-24   fe6e645 ECO, whole sign-off  +33.7     0         +7.5      n/r      0     11,398       ``eco1.rst``
+   2026-12-24   none    ECO 2, first cover   -267.5    n/r       n/r       n/r      n/r   11,398       ``eco2.rst``
+   2026-12-24   f09b914 ECO 2, routed M2-M4  -211.1    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-24   none    ECO 2, 20 spares     -407.5    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-24   c0883cb ECO 2, sign-off      -187.8    -2,227    +7.5      n/r      0     11,398       ``eco2.rst``
+   2026-12-24   1e0c158 clean, 1.0 and 1.1   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
+   2026-12-24   1e0c158 clean, 1.2           -187.8    -2,227    +7.5      n/r      0     11,398       ``eco2.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

@@ -29,3 +29,18 @@ foxglove_brp-eco1,setup_slack_ns,0.033718
 foxglove_brp-eco1,synth_cells,59751
 foxglove_brp-eco1,timed_endpoints,81388
 foxglove_brp-eco1,wire_length_um,249995
+foxglove_brp-eco2,bench_latency_cycles,143
+foxglove_brp-eco2,bench_subfield_ns,290.9
+foxglove_brp-eco2,cell_area_um2,11398.5
+foxglove_brp-eco2,core_area_um2,28342
+foxglove_brp-eco2,die_area_um2,29094.1
+foxglove_brp-eco2,excepted_endpoints,224
+foxglove_brp-eco2,exceptions,10
+foxglove_brp-eco2,hold_slack_ns,0.007493
+foxglove_brp-eco2,max_delays_ns,0.7
+foxglove_brp-eco2,period_ns,1
+foxglove_brp-eco2,power_mw,133.922
+foxglove_brp-eco2,setup_slack_ns,-0.187817
+foxglove_brp-eco2,synth_cells,59876
+foxglove_brp-eco2,timed_endpoints,81388
+foxglove_brp-eco2,wire_length_um,250038

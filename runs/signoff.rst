@@ -98,3 +98,18 @@ leave ``runs/`` out of that mark.
 
 Clock skew here is sign-off's ``clock_skew_ns``. The full list of status
 lines is in ``excerpts/signoff_0068dbc.txt``.
+
+Clean run of 1.0, 1.1 and 1.2
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 1e0c158,
+with an empty build folder and 4 layout threads, rebuilt 1.0 and 1.1 with
+final DEF files byte for byte those of the builds on which they were signed
+off (MD5 0f9e347d... and 83d473ed...), and gave SIGNOFF PASS on both (27
+and 28 passed), with every own check and the views passing. The 1.1 layout
+matched ``runs/release-1.1.digest.gz``, and 1.2 was built on it and gave
+SIGNOFF OPEN, its setup miss pending (run record ECO 2). The run added the
+1.2 rows to ``runs/signoff.csv``; the 1.0 and 1.1 rows came out unchanged.
+Excerpts are in ``runs/excerpts/signoff_1e0c158.txt`` and
+``signoff_eco2_1e0c158.txt``. An earlier clean run at 5b7e2a2 was stopped
+in the 1.2 sign-off after its patch came out in another order (ECO 2).

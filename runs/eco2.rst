@@ -1,0 +1,307 @@
+ECO 2 (release 1.2, stopped at timing)
+======================================
+
+Release 1.2 was to change the host unit in metal only. A read of ERRORS
+(0x05) clears its three counters in the cycle in which the reply register
+takes their value, a write still clears them, and ID reads 0x46420003. The
+change had to be built from the 35 spare groups that 1.1 placed, on the
+routed and filled 1.1 database, with no cell added, removed, moved or
+resized. The logic, the layout and every check but one came out as planned.
+Setup timing did not: the read clear reaches the ripple adder of
+``dropped_count`` too late, and no patch from the spares meets it. As the
+plan asks, we stopped there and did not fall back to new cells, so 1.2 is
+not released. The figures below come from the layout built at commit
+1e0c158 and from the sign-off run of that build.
+
+Start
+-----
+
+The stage must start from the 1.1 that shipped. We rebuilt 1.0 and 1.1
+from a clean clone of b557207 with an empty build folder. Both final DEF
+files were byte for byte those of the working build on which 1.1 was signed
+off (MD5 0f9e347d... for 1.0, 83d473ed... for 1.1); the 1.1 GDS files differ
+only in their timestamps. ``runs/release-1.1.digest.gz`` holds the digest
+of the release build (every cell with master, place and orientation, fill
+included, and a hash of each GDS layer, see Release 1.1 digest, masks and
+spare cells), and the 1.2 stage runs only after the start matches it::
+
+   digest: PASS, 452415 cells and 43 layers equal to runs/release-1.1.digest.gz (186 s)
+
+The change and its end points
+-----------------------------
+
+The RTL, model and bench change is ``eco/eco2.patch``, applied after
+``eco/eco1.patch`` to a copy under ``build/eco2/src``. The RTL part is two
+lines: the clear of the counters also takes a read of ERRORS that the
+reply register loads, and ID gains bit 0. The 1.1 loop compared the 1.1
+and 1.2 syntheses register by register in three rounds (16 points, 9, then
+equal), and 25 register inputs of ``u_host`` changed:
+
+.. table:: Changed end points
+
+   ==================== ====== ============================================
+   register             bits   why it changed
+   ==================== ====== ============================================
+   ``failed_count``     8      cleared by a read of ERRORS
+   ``dropped_count``    8      cleared by a read of ERRORS
+   ``bad_count``        8      cleared by a read of ERRORS
+   ``reply_data[0]``    1      ID reply, 0x46420002 becomes 0x46420003
+   ==================== ====== ============================================
+
+We compared the syntheses, not the layout netlist, because the layout
+netlist has stitched scan chains and live ``scan_out`` ports that the
+synthesized netlists lack (review row M2).
+
+Patch from the spares
+---------------------
+
+``scripts/eco2_patch.py`` works on the 1.1 layout netlist. It simulates
+that netlist and the 1.2 synthesis bit-parallel on 32,768 register states,
+half of them random and half near the witnesses of the comparison, and
+finds the same 25 registers differing. For each group of changed points it
+looks for one net whose loads, moved to a new signal, mend every point of
+the group, and builds that signal from nets that the layout already has
+and from the spare functions only. Where several nets would serve, it takes
+the one whose latest input arrives first in the 1.1 timing. Two fixes
+came out:
+
+.. table:: Fixes
+
+   ======================= ================================================ ====== ======
+   net (1.1)               becomes                                          points spares
+   ======================= ================================================ ====== ======
+   ``eco1_n052259``, the   itself or (``!eco1_n040140`` and                 24     2
+   write clear, 9 loads    ``eco1_n052344``), the read clear
+   ``eco1_n052372``,       itself and not (``eco1_n040144`` and             1      2
+   read value bit 0        ``eco1_n052344``), ID bit 0
+   ======================= ================================================ ====== ======
+
+Each gate takes the free spare of its function nearest the centre of its
+connections. All four came from group ``spare_g26``, 24.5 um from the
+host's centroid, and no spare moved. The longest new net of each spare is
+the longest of the nets on its pins after routing
+(``build/eco2/pnr/final_wiring.txt``):
+
+.. table:: Spares used
+
+   =================== ============ ================ ============== ==================
+   spare               cell         place (um)       output         longest net (um)
+   =================== ============ ================ ============== ==================
+   ``spare_g26_mux``   AO22x1       197.910 67.770   ``eco2_n2``    13.73 (``eco2_n2``)
+   ``spare_g26_inv1``  INVx2        198.396 67.770   ``eco2_n1``    12.04 (``eco1_n040140``)
+   ``spare_g26_aoi``   AOI21x1      199.044 67.230   ``eco2_n4``    10.56 (``eco1_n040144``)
+   ``spare_g26_inv0``  INVx2        198.774 68.040   ``eco2_n3``    4.11 (``eco1_n052372``)
+   =================== ============ ================ ============== ==================
+
+Ten load pins moved (the nine loads of the write clear and one input of
+the read value's bit 0). The script's own check simulates the patched
+netlist against the 1.2 synthesis on two further sets of 32,768 states and
+finds every one of the 19,882 registers equal. Sign-off's equivalence check
+proved it: ``PASS equiv 6 of 6`` (scan_en held at 0, the 16 ``scan_out``
+ports not compared).
+
+.. image:: ../doc/images/eco2_patch.png
+
+The used spares are boxed in yellow, the cells whose pins moved onto their
+outputs in cyan (``make eco2-doc-images``).
+
+Routing
+-------
+
+The router moves neighbouring nets and clock trunks and ignores FIXED
+wiring, so the stage holds every untouched net as special wiring in a
+scratch session read from the DEF, routes only the touched nets, and
+splices their wiring back into the patched DEF (review row M3). From the
+records::
+
+   cells: 452415, unchanged
+   touched nets: 10, of them new: 4
+   held nets: 70737 with 1054502 shapes, touched nets: 10
+   top layer M3: 1 router violations, 0 antenna violations, 0 nets without wires
+   top layer M4: 0 router violations, 0 antenna violations, 0 nets without wires
+   highest changed layer: M6 (new wiring up to M4, removed wiring up to M6)
+   untouched nets whose wiring changed: 0
+   wire length of the touched nets: 70.81 um
+
+The ten touched nets are the four new ones, the five existing nets that
+gained or lost pins, and the tie net of ``spare_g26``. The new wiring
+stays on M2 to M4. Two nets that lost pins (``eco1_n052259`` and
+``eco1_n052372``) had old wiring up to M6, which goes with them, so M5, M6
+and their vias change as well. The ``[frozen]`` table therefore compares
+the layers from V6 up, and sign-off counted ``nets_rerouted`` 10, our count of touched nets.
+
+Masks
+-----
+
+``make eco2-masks`` compares the 1.2 GDS with the 1.1 GDS layer by layer
+(XOR in KLayout) and fails on any layer below M1::
+
+   metal and via layers that differ: 10: 20/0 M2 (148), 21/0 V1 (32), 25/0 V2 (60),
+     30/0 M3 (188), 35/0 V3 (63), 40/0 M4 (105), 45/0 V4 (4), 50/0 M5 (18),
+     55/0 V5 (4), 60/0 M6 (6)
+   base layers (below M1, outlines, regions) that differ: 0: none
+   mask_diff: PASS, 10 metal and via layers differ, none below M1 (187 s)
+
+The numbers in brackets are the shapes of each XOR. M1 itself and
+everything from V6 up are unchanged. The same script fails on the 1.0 and
+1.1 pair, where 1.1 added cells (``mask_diff: FAIL, 9 base layers
+differ``, see Release 1.1 digest, masks and spare cells).
+
+Timing
+------
+
+The write clear of 1.1 sits on the block's tightest path: ``command_rd``
+selects the command buffer's head, the parser decodes a completing write
+to ERRORS (the clear arrives at 568 ps at SS), and the clear zeroes the
+input of the 8-bit ripple adder of ``dropped_count``. In 1.1 that path had
++23.2 ps in our session and +42.1 ps in sign-off. A read of ERRORS is
+decoded from 14 bits of the same head (first, last, opcode and address),
+so every net of the layout that carries it, or a product of it, arrives
+later than the write clear: at best 597 and 669 ps for the two literals of
+the derived fix, 615 ps for a cover of four. Any spare gate on the clear
+then adds its own delay on top. The end points' slack in our own timing
+sessions on the extracted 1.2 layout (``make eco2-slack``), against 1.1:
+
+.. table:: Changed end points, worst setup and hold (ps)
+
+   ===================== ============== ============== ============== ==============
+   registers             1.1 setup SS   1.2 setup SS   1.1 hold FF    1.2 hold FF
+   ===================== ============== ============== ============== ==============
+   ``dropped_count``     +23.2          -211.1         +68.7          +68.6
+   ``bad_count``         +94.8          -154.4         +54.2          +54.2
+   ``failed_count``      +155.8         -93.2          +50.2          +50.3
+   ``reply_data[0]``     +212.9         +171.0         +45.0          +45.0
+   ===================== ============== ============== ============== ==============
+
+Shift mode has more than 8.5 ns of setup slack on every point, and hold in
+both modes is unchanged within 0.3 ps. The session's worst path of the
+design is the same ``command_rd`` to ``dropped_count[7]`` path at -211.1
+ps; sign-off reads it at -187.8 ps (``slack``, setup, func, SS, 24 of
+40,610 end points missing by 2.227 ns in all). Hold, every other mode and
+corner, and the rest of sign-off pass.
+
+Three patches were tried, each on the same spares and all by
+``scripts/eco2_patch.py``:
+
+.. table:: Attempts
+
+   ============================================== ====== ================= ============
+   patch                                          spares worst setup, SS   timed on
+   ============================================== ====== ================= ============
+   two literals by the cover alone, no timing     4      -267.5 ps         1.1 wires
+   two literals chosen by arrival (the default)   4      -211.1 ps         extracted
+   four literals chosen by arrival, the signal    20     -407.5 ps         extracted
+   moved onto the side inputs of the two slowest
+   adder bits
+   ============================================== ====== ================= ============
+
+The third patch is made with ``--literals 4 --earliest --push critical``.
+
+The first row came from an earlier version of the script, which chose
+literals without timing (``_030889_``, at 753 ps, and ``_050323_``), and was
+timed in a scratch session on the 1.1 parasitics with the new nets
+unannotated, so its figure is optimistic. The third patch
+needs spares from five groups up to 53 um apart, and its long nets cost
+more than the earlier literals gain. A decode of the read from the two
+command buffer entries ahead of the head multiplexer, 40 to 50 spare gates
+in eight or more groups, would arrive at about 545 ps by our estimate,
+against the clear's 568 ps, and was not built: the margin is within the
+wire delay of such a spread. 1.2 therefore stops here and its slack stands
+in ``signoff/pending``.
+
+Sign-off of the 1.2 layout
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 1e0c158
+built 1.0, 1.1 and 1.2 and signed off all three. 1.0 and 1.1 gave SIGNOFF
+PASS (27 and 28 passed) with every own check and the views passing, and
+the 1.1 layout matched its digest before 1.2 began. On the 1.2
+configuration every check passed but ``slack`` (excerpt in
+``runs/excerpts/signoff_eco2_1e0c158.txt``)::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  frozen       14 of 14 items passed
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.18782 ns (at least 0), u_host.command_rd$_DFF_P_/QN
+         to u_host.dropped_count[7]$_DFF_P_/D; 24 of 40610 endpoints miss, by 2.227 ns in all
+   PASS  lvs          7 of 7 items passed
+   PASS  drc, routing, ir, gatesim, mutants, coverage, crossings, power, rtl
+
+With the row in ``signoff/pending`` the verdict is SIGNOFF OPEN. Of the own
+checks, the clock, Gray, SLVT, floorplan, scan shift, reset, mask and probe
+checks pass on the 1.2 layout; the end-point slack (``make eco2-slack``)
+and the comparison of the views with 1.1's (``make eco2-view-compare``,
+the minimum period of ``core_clk`` at SS rises from 976.8 to 1,211.1 ps)
+fail on the same path and stand in ``signoff/pending`` too.
+
+Before and after
+----------------
+
+Sign-off figures of the two configurations, and our own clock and Gray
+checks on each final layout:
+
+.. table:: 1.1 and 1.2
+
+   ====================================== ================ ================
+   figure                                 1.1              1.2
+   ====================================== ================ ================
+   setup slack, worst (func, SS)          +33.7 ps         -187.8 ps
+   setup slack, ``dropped_count[7]``      +42.1 ps         -187.8 ps
+   hold slack, worst (FF)                 +7.5 ps          +7.5 ps
+   static IR drop                         2.05%            2.05%
+   wire length                            249,995 um       250,038 um
+   placed cells, cell area                66,516, 11,398   66,516, 11,398
+   power (sign-off workload)              133.92 mW        133.92 mW
+   core_clk insertion and skew, SS        196.1, 27.5 ps   196.1, 27.5 ps
+   lane clock insertion and skew, SS      61.4, 1.8 ps     61.4, 1.8 ps
+   Gray bus delay and skew, SS            169.2, 32.0 ps   169.2, 32.0 ps
+   cells added, removed, moved, resized   589, 92, 11, 0   0, 0, 0, 0
+   nets rerouted (sign-off)               576              10
+   ====================================== ================ ================
+
+The only figure that moves beyond rounding is setup.
+
+Nets rerouted, own count against sign-off's
+-------------------------------------------
+
+Sign-off's ``nets_rerouted`` counts signal nets only, and counts a net
+that the ECO removed. Our counts left out the removed nets and counted
+clock nets. ``make eco-rerouted`` now prints both, and they match:
+
+* 1.1: 485 nets differ or are new (467 touched, 18 neighbours), one of them
+  the clock leaf ``clknet_leaf_188_core_clk``, and 92 nets were removed
+  with the swept gates. 485 - 1 + 92 = 576, sign-off's figure.
+* 1.2: 10 touched nets (4 new, 5 that gained or lost pins, 1 tie net), no
+  untouched net changed and none removed, and no clock net among them.
+  Sign-off counts 10.
+
+What failed on the way
+----------------------
+
+* The spares of 1.1 and their tie nets are under ``dont_touch``, which the
+  database's connect call refuses. The stage lifts the flag around each
+  connection and sets it again.
+* At top layer M3 the scratch route left one violation; M4 routed clean.
+* The comparison's witness gives each register's output pin, QN for every
+  flop of the kit. Read as the state, no simulated vector showed a
+  difference, and the script stopped with the simulation and the comparison
+  disagreeing. The witness is now read as the complement.
+* A first clean run of ``make signoff`` at commit 5b7e2a2 wrote the nine
+  moved load pins of the patch in another order than the working build,
+  because the script listed them from a Python set, whose order follows
+  the string hashing of the run. The function was the same, but the DEF
+  was not. The run was stopped, the loads are now listed in a fixed order
+  (two runs with different hash seeds wrote the same patch), and the
+  clean run was made again at 1e0c158.
+* Two runs of make in parallel raced on the same content stamps and one
+  deleted a stamp. The stamps were rewritten with their old content; the
+  build was not affected, but make must not run twice at once in a build.
+
+What was not run
+----------------
+
+* ``signoff run --release`` on 1.2, because the slack fails.
+* A patch built from a new decode of the read (above).
+* A cut of the two old nets' wiring that keeps their M5 and M6 shapes, which
+  would spare those masks.
