@@ -161,7 +161,9 @@ sign-off gave SIGNOFF OPEN with the setup miss pending
 (`runs/excerpts/signoff_eco2_1e0c158.txt`). Its own checks pass but the
 slack of the changed end points and the comparison of its Liberty models
 with 1.1's, which fail on the same path; `signoff run --release` was not
-run on 1.2.
+run on 1.2. Because of those two own checks, `make signoff` exits with an
+error after building and checking all three releases (103 min for the run
+at 1e0c158).
 
 ![1.2: used spares (yellow) and the cells whose pins moved (cyan)](doc/images/eco2_patch.png)
 
