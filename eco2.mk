@@ -102,6 +102,33 @@ $(ECO2_PATCH_TCL): $(STAMPS)/eco2_patch.sum
 	mv $@.new $@
 	tail -1 $(ECO2_PATCH_DIR)/patch.log
 
+# How early the read clear can reach the counters from the nets of 1.1: the
+# required times where the patch moved the clear, the existing nets that
+# carry its literals, and the gates that a spare tree adds on top
+ECO2_BOUND := $(ECO2_DIR)/bound
+STAMP_FILES_eco2_bound = scripts/eco2_bound.py scripts/pin_timing.tcl scripts/eco2_patch.py constraints/func.sdc \
+  $(ECO2_PATCH_DIR)/patch.txt $(ECO2_BASE)/final.v $(ECO2_BASE)/final.def $(ECO2_BASE)/final.spef \
+  $(ECO2_BASE)/spares.txt $(ECO2_NET_TIMING)
+STAMP_TEXT_eco2_bound = $(LAYOUT_VERSION)
+$(STAMPS)/eco2_bound.sum: $(ECO2_PATCH_TCL) $(ECO2_BASE)/final.spef
+
+.PHONY: eco2-bound
+eco2-bound: $(ECO2_BOUND)/bound.txt
+	tail -1 $<
+
+$(ECO2_BOUND)/bound.txt: $(STAMPS)/eco2_bound.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 scripts/eco2_bound.py pins --patch $(ECO2_PATCH_DIR)/patch.txt --layout $(ECO2_BASE)/final.v \
+	  --lef $(ECO_LEFS) --out $(@D)/pins.txt
+	DEF=$(ECO2_BASE)/final.def SPEF=$(ECO2_BASE)/final.spef MODE=func CORNER=slow PINS=$(@D)/pins.txt \
+	  REPORT=$(@D)/pin_timing.txt $(TIME_SESSION) scripts/pin_timing.tcl > $(@D)/pin_timing.log 2>&1 \
+	  || { tail -20 $(@D)/pin_timing.log; exit 1; }
+	python3 scripts/eco2_bound.py report --patch $(ECO2_PATCH_DIR)/patch.txt --layout $(ECO2_BASE)/final.v \
+	  --def $(ECO2_BASE)/final.def --spares $(ECO2_BASE)/spares.txt --liberty $(ECO2_LIBERTY) --lef $(ECO_LEFS) \
+	  --timing $(ECO2_NET_TIMING) --pins $(@D)/pin_timing.txt > $@.new
+	mv $@.new $@
+
 # Metal-only layout
 # The patch rewires spare cells on the final 1.1 database. Only the nets whose
 # pins changed lose their wiring; they are routed in a scratch session where
