@@ -22,8 +22,7 @@ import re
 import sys
 
 sys.path.insert(0, __import__("os").path.dirname(__file__))
-from eco2_patch import (GATE_DELAY_PS, SEQUENTIAL, Model, fail, read_functions,  # noqa: E402
-                        read_places, read_spares)
+from eco2_patch import GATE_DELAY_PS, SEQUENTIAL, Model, read_functions, read_places, read_spares  # noqa: E402
 from eco_patch import Netlist, read_lef_directions  # noqa: E402
 
 VECTORS = 1 << 13
@@ -38,6 +37,10 @@ HEAD_FIELDS.update({f"a{bit}": (bit, value) for bit, value in enumerate((1, 0, 1
 STATE = {"parse_state[0]$_DFFE_PP_": 1, "parse_state[1]$_DFFE_PP_": 0, "reply_valid$_DFFE_PP_": 0}
 COMMAND_RD = "command_rd$_DFF_P_"
 COUNT = ("command_count[0]$_DFF_P_", "command_count[1]$_DFF_P_")
+
+
+def fail(message):
+    sys.exit(f"eco2_bound: {message}")
 
 
 def entry_register(entry, bit):
@@ -290,11 +293,9 @@ def main():
         distance = math.dist((members[0]["x"], members[0]["y"]), centre)
         report.append(f"  {group} {distance:.1f} um, {len(members)} gates")
 
-    margin = earliest_required - earliest
-    verdict = "can meet" if margin >= 0 else "cannot meet"
     report.append("")
-    report.append(f"eco2_bound: a clear from the layout's nets {verdict} the earliest required time "
-                  f"({margin:+.1f} ps before wire and load)")
+    report.append(f"eco2_bound: the fastest spare tree leaves {earliest_required - earliest:+.1f} ps at the earliest "
+                  "required time, before wire, load and polarity")
     print("\n".join(report))
 
 
