@@ -101,8 +101,10 @@ Open items
 - Setup at SS in func mode misses by 187.8 ps in sign-off (-211.1 ps in
   our session) on the ``dropped_count`` path, 24 end points in all
   (``signoff/pending``). No patch from the spares meets it; three were
-  tried. A decode of the read ahead of the command buffer's multiplexer
-  from 40 to 50 spares is estimated at the limit and was not built.
+  tried. A read clear rebuilt from the earliest nets of 1.1 would need at
+  least 20 spares in three groups and would leave 12.6 ps for all wire and
+  load at the adder, -17.4 ps once the tap there is an AO22
+  (``make eco2-bound``); it was not built.
 - ``signoff run --release`` was not run on 1.2, since the slack fails.
 - The two rewired nets lose their M5 and M6 wiring; a cut that keeps it
   would leave those masks alone.

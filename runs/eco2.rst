@@ -202,12 +202,62 @@ literals without timing (``_030889_``, at 753 ps, and ``_050323_``), and was
 timed in a scratch session on the 1.1 parasitics with the new nets
 unannotated, so its figure is optimistic. The third patch
 needs spares from five groups up to 53 um apart, and its long nets cost
-more than the earlier literals gain. A decode of the read from the two
-command buffer entries ahead of the head multiplexer, 40 to 50 spare gates
-in eight or more groups, would arrive at about 545 ps by our estimate,
-against the clear's 568 ps, and was not built: the margin is within the
-wire delay of such a spread. 1.2 therefore stops here and its slack stands
-in ``signoff/pending``.
+more than the earlier literals gain.
+
+How early the read clear can arrive
+-----------------------------------
+
+A fourth patch would build the read clear afresh from the earliest nets of
+the layout. ``make eco2-bound`` measures how much room that leaves. It
+times the input pins of the ten cells whose inputs the patch moved
+(``scripts/pin_timing.tcl``, 1.1 layout, func mode, SS) and simulates the
+1.1 netlist to find every net near the command buffer that carries one of
+the clear's 18 literals, or a product of several, with its arrival from
+the net timing of the patch stage. Run at commit 6f171a9 on the 1.1 layout
+that matches the release digest::
+
+   eco1_099307/A _000977_ 289.6 309.7 599.3      (bit 0 of dropped_count, count side)
+   eco1_099307/B eco1_n052259 568.6 23.2 591.8   (bit 0, write clear)
+   eco1_099314/B _000978_ 286.1 352.4 638.5      (bit 1, count side)
+   eco1_093027/A eco1_n052259 568.3 94.8 663.1   (bad_count and failed_count)
+   ...
+   fastest cover: 16 nets, the latest at 442.2 ps
+   a tree of 15 two-input spare gates and a tap gate, 30 ps each and no wire,
+   brings the clear to the counters at 586.7 ps at the earliest
+   earliest required time where the clear can enter: 599.3 ps
+   eco2_bound: the fastest spare tree leaves +12.6 ps at the earliest required
+   time, before wire, load and polarity
+
+The clear must enter bit 0 of the ``dropped_count`` adder by 599.3 ps, on
+the count side of its mask gate, since the write clear on the other input
+has only 23.2 ps left. The read clear has 18 literals (first, last, the
+four opcode bits and the eight address bits of the head, head valid, the
+two parse state bits and the reply register's valid). No net within 40 um
+of the command buffer carries more than eight of them, and the one with
+eight (the address decode) arrives at 624.8 ps, so the clear has to be
+rebuilt from the head multiplexer's outputs, which arrive at 400 to
+442 ps. The fastest tree over them has 15 two-input gates, and every adder
+bit and the other two counters need a tap gate of their own, so the patch
+takes at least 20 spares. It leaves 12.6 ps for every wire, every load
+added to the multiplexer's outputs and the inverters that the literals'
+polarities need.
+
+The tap for bit 0 makes that figure negative by itself. It has to form, in
+one gate, the OR of the count bit's inverted output and the clear's last
+two terms, and of the spare functions only AO22 does that, because no net
+near the mask carries the count bit in true polarity. The patch script
+counts an AO22 at 60 ps rather than 30, which leaves -17.4 ps before any
+wire. Two spare groups lie within 25 um of the command buffer
+(``spare_g36`` at 13.8 um and ``spare_g26`` at 22.0 um, ten gates each),
+so the tree would also span three groups with nets of 15 to 30 um. A
+decode ahead of the head multiplexer, from the two entries' registers at
+268 to 277 ps, would need twice the gates in at least five groups, the
+nearest after those two at 35.6 to 47.2 um. We built neither, 1.2 stops
+here, and its slack stands in ``signoff/pending``.
+
+The bound is not a design. It takes 30 ps for every gate, the figure that
+the patch script uses for a two-input spare at SS, and leaves out wire,
+load and polarity, each of which only makes the clear later.
 
 Sign-off of the 1.2 layout
 --------------------------
@@ -302,6 +352,7 @@ What was not run
 ----------------
 
 * ``signoff run --release`` on 1.2, because the slack fails.
-* A patch built from a new decode of the read (above).
+* A patch built from a new decode of the read. ``make eco2-bound`` leaves
+  such a patch 12.6 ps before wire and load (above).
 * A cut of the two old nets' wiring that keeps their M5 and M6 shapes, which
   would spare those masks.

@@ -183,8 +183,10 @@ Open items and known weaknesses:
   uncertainty and on-chip variation (doc/integration.rst).
 - The core scan chains hold 1,633 or 1,634 flops each.
 - Release 1.2 misses setup by 187.8 ps (sign-off) on the `dropped_count`
-  path and is not released. A decode of the read from the two command
-  buffer entries, 40 to 50 spare gates, is estimated at the limit and was
+  path and is not released. Rebuilt from the earliest nets of 1.1, the
+  read clear would need at least 20 spare gates in three groups and would
+  have 12.6 ps left for all wire and load at bit 0 of the adder, -17.4 ps
+  once the tap there is an AO22 (`make eco2-bound`, runs/eco2.rst); it was
   not built. Its Liberty models give `core_clk` a minimum period of
   1,211.1 ps at SS.
 - The 1.1 ECO's margin rests on the ripple carry of `dropped_count`
@@ -237,6 +239,8 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
     make eco2-views                         # its views and spare list
     make eco2-signoff                       # its sign-off, own checks, views
     make eco2-doc-images                    # picture of the change
+    make eco2-bound                         # how early a read clear from
+                                            # the 1.1 nets could arrive
 
 `SIGNOFF_ARGS` goes to every sign-off run, `ECO_SIGNOFF_ARGS` and
 `ECO2_SIGNOFF_ARGS` to one ECO's alone. `make ci` also runs `lock`,
