@@ -102,9 +102,9 @@ Open items
   our session) on the ``dropped_count`` path, 24 end points in all
   (``signoff/pending``). No patch from the spares meets it; three were
   tried. A read clear rebuilt from the earliest nets of 1.1 would need at
-  least 20 spares in three groups and would leave 12.6 ps for all wire and
-  load at the adder, -17.4 ps once the tap there is an AO22
-  (``make eco2-bound``); it was not built.
+  least 20 spares in three groups and would leave an estimated 25.7 ps for
+  all wire and load at the adder, less than the nets between the groups
+  take (``make eco2-bound``); it was not built or routed.
 - ``signoff run --release`` was not run on 1.2, since the slack fails.
 - The two rewired nets lose their M5 and M6 wiring; a cut that keeps it
   would leave those masks alone.

@@ -225,8 +225,11 @@ that matches the release digest::
    a tree of 15 two-input spare gates and a tap gate, 30 ps each and no wire,
    brings the clear to the counters at 586.7 ps at the earliest
    earliest required time where the clear can enter: 599.3 ps
-   eco2_bound: the fastest spare tree leaves +12.6 ps at the earliest required
-   time, before wire, load and polarity
+   with polarities, NAND2 and NOR2 at 30 ps, inverters at 20 ps and an OAI21
+   tap that makes the last AND: 17 gates and the tap, the clear at the
+   counters at 573.6 ps, no wire
+   eco2_bound: the fastest spare tree leaves +25.7 ps at the earliest required
+   time, before wire and load
 
 The clear must enter bit 0 of the ``dropped_count`` adder by 599.3 ps, on
 the count side of its mask gate, since the write clear on the other input
@@ -236,28 +239,38 @@ two parse state bits and the reply register's valid). No net within 40 um
 of the command buffer carries more than eight of them, and the one with
 eight (the address decode) arrives at 624.8 ps, so the clear has to be
 rebuilt from the head multiplexer's outputs, which arrive at 400 to
-442 ps. The fastest tree over them has 15 two-input gates, and every adder
-bit and the other two counters need a tap gate of their own, so the patch
-takes at least 20 spares. It leaves 12.6 ps for every wire, every load
-added to the multiplexer's outputs and the inverters that the literals'
-polarities need.
+442 ps.
 
-The tap for bit 0 makes that figure negative by itself. It has to form, in
-one gate, the OR of the count bit's inverted output and the clear's last
-two terms, and of the spare functions only AO22 does that, because no net
-near the mask carries the count bit in true polarity. The patch script
-counts an AO22 at 60 ps rather than 30, which leaves -17.4 ps before any
-wire. Two spare groups lie within 25 um of the command buffer
-(``spare_g36`` at 13.8 um and ``spare_g26`` at 22.0 um, ten gates each),
-so the tree would also span three groups with nets of 15 to 30 um. A
-decode ahead of the head multiplexer, from the two entries' registers at
-268 to 277 ps, would need twice the gates in at least five groups, the
-nearest after those two at 35.6 to 47.2 um. We built neither, 1.2 stops
-here, and its slack stands in ``signoff/pending``.
+The tap for bit 0 has to form, in one gate, the OR of the count bit's
+inverted output and the clear. No net near the mask carries the count bit
+in true polarity, so the tap is an OAI21 behind a spare inverter on the
+count bit, which also makes the clear's last AND. Eight of the 16 nets
+enter inverted, so the tree alternates NAND2 and NOR2 and needs a few
+inverters. At 30 ps a gate it then takes 17 gates and brings the clear to
+the tap at 573.6 ps, 25.7 ps inside the limit before any wire. The other
+adder bits and the other two counters need taps of their own.
 
-The bound is not a design. It takes 30 ps for every gate, the figure that
-the patch script uses for a two-input spare at SS, and leaves out wire,
-load and polarity, each of which only makes the clear later.
+That margin does not survive the wire. The 1.2 layout puts 2.79 fF on the
+13.73 um of ``eco2_n2``, about 0.2 fF a micron, so a 25 um net adds 5 fF,
+which takes a NAND2x1 (RVT, SS, 40 ps input slew) from 30 ps to 51 to 60 ps
+in the kit's Liberty tables. Two spare groups lie within 25 um of the
+command buffer (``spare_g36`` at 13.8 um and ``spare_g26`` at 22.0 um), 27
+um apart, with nine usable gates each. The tree, its tap and the count
+bit's inverter already need 19, so the patch spans at least three groups,
+the third 26 um or more away, and its critical path crosses at least one
+such net between groups as well as the 14 to 22 um from the multiplexer
+to the first group. By this count the clear arrives at or past the limit,
+and we did not build the patch. A decode ahead of the head multiplexer,
+from the two entries' registers at 268 to 277 ps, would need twice the
+gates in at least five groups, the nearest after those two at 35.6 to
+47.2 um. 1.2 therefore stops here, and its slack stands in
+``signoff/pending``.
+
+The figures are estimates. They take 30 ps for every two-input gate, the
+figure that the patch script uses, where the Liberty tables give 25 to
+36 ps at 2 fF and 18 to 25 ps at 1.5 fF with 20 ps of input slew. A patch
+that closes, if one exists, lies within a few tens of picoseconds of the
+limit either way, and only a routed trial would tell.
 
 Sign-off of the 1.2 layout
 --------------------------
@@ -353,6 +366,7 @@ What was not run
 
 * ``signoff run --release`` on 1.2, because the slack fails.
 * A patch built from a new decode of the read. ``make eco2-bound`` leaves
-  such a patch 12.6 ps before wire and load (above).
+  such a patch 25.7 ps before wire and load, which the nets between spare
+  groups take (above). No routed trial of it was made.
 * A cut of the two old nets' wiring that keeps their M5 and M6 shapes, which
   would spare those masks.

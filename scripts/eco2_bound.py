@@ -279,6 +279,43 @@ def main():
                   f"brings the clear to the counters at {earliest:.1f} ps at the earliest")
     report.append(f"earliest required time where the clear can enter: {earliest_required:.1f} ps")
 
+    # The same nets in their polarities. A NAND2 joins two true signals into
+    # an inverted one and a NOR2 two inverted ones into a true one, an
+    # inverter turns one round, and an OAI21 tap takes the last two inverted
+    # signals with the count bit's true polarity from a spare inverter on its
+    # QN, so the tap also makes the last AND. Random greedy joins, the
+    # earliest result kept.
+    inverter = GATE_DELAY_PS["INV"]
+    rounds = random.Random(arguments.seed)
+    polar = None
+    for _ in range(4000):
+        signals = [(arrival, net.startswith("!")) for arrival, net, _ in cover]
+        gates = 0
+        while True:
+            true = sorted(signal for signal in signals if not signal[1])
+            inverted = sorted(signal for signal in signals if signal[1])
+            if len(signals) == 2 and len(inverted) == 2:
+                reach = max(inverted)[0] + gate
+                break
+            options = []
+            if len(true) >= 2 and len(signals) > 2:
+                options.append((true[:2], (max(true[1][0], true[0][0]) + gate, True)))
+            if len(inverted) >= 2 and len(signals) > 2:
+                options.append((inverted[:2], (max(inverted[1][0], inverted[0][0]) + gate, False)))
+            if len(signals) == 2 or rounds.random() < 0.2:
+                first = min(true) if len(signals) == 2 else min(signals)
+                options.append(([first], (first[0] + inverter, not first[1])))
+            used, result = min(options, key=lambda option: option[1][0] + rounds.random() * 15.0)
+            for signal in used:
+                signals.remove(signal)
+            signals.append(result)
+            gates += 1
+        if polar is None or (reach, gates) < polar:
+            polar = (reach, gates)
+    report.append(f"with polarities, NAND2 and NOR2 at {gate:.0f} ps, inverters at {inverter:.0f} ps and an OAI21 tap "
+                  f"that makes the last AND: {polar[1]} gates and the tap, the clear at the counters at "
+                  f"{polar[0]:.1f} ps, no wire")
+
     # Spare groups by distance from the command buffer
     spares = read_spares(arguments.spares)
     groups = {}
@@ -294,8 +331,8 @@ def main():
         report.append(f"  {group} {distance:.1f} um, {len(members)} gates")
 
     report.append("")
-    report.append(f"eco2_bound: the fastest spare tree leaves {earliest_required - earliest:+.1f} ps at the earliest "
-                  "required time, before wire, load and polarity")
+    report.append(f"eco2_bound: the fastest spare tree leaves {earliest_required - polar[0]:+.1f} ps at the earliest "
+                  "required time, before wire and load")
     print("\n".join(report))
 
 

@@ -185,9 +185,9 @@ Open items and known weaknesses:
 - Release 1.2 misses setup by 187.8 ps (sign-off) on the `dropped_count`
   path and is not released. Rebuilt from the earliest nets of 1.1, the
   read clear would need at least 20 spare gates in three groups and would
-  have 12.6 ps left for all wire and load at bit 0 of the adder, -17.4 ps
-  once the tap there is an AO22 (`make eco2-bound`, runs/eco2.rst); it was
-  not built. Its Liberty models give `core_clk` a minimum period of
+  have an estimated 25.7 ps left for all wire and load at bit 0 of the
+  adder, less than the nets between three spare groups take (`make
+  eco2-bound`, runs/eco2.rst); it was not built or routed. Its Liberty models give `core_clk` a minimum period of
   1,211.1 ps at SS.
 - The 1.1 ECO's margin rests on the ripple carry of `dropped_count`
   (+23.2 ps in the layout tool, +42.1 ps in sign-off), which leaves no room
