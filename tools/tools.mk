@@ -21,6 +21,9 @@ TIME_SESSION = NUM_CORES=$(TIMING_THREADS) laypnr -exit -no_init -threads $(TIMI
 # Four-state simulation: sources, then --top TOP
 SIMULATE = poppy sim
 
+# A macro for the simulation above: $(SIMULATE_DEFINE)NAME
+SIMULATE_DEFINE = -D
+
 # Gate netlist from X, specify blocks off: sources, then --top TOP
 SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIM_THREADS) --seed 1
 
