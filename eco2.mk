@@ -286,11 +286,9 @@ PROBE_COUNT := 7
 eco2-probes: eco2-source
 	rm -rf $(ECO2_PROBES)
 	mkdir -p $(ECO2_PROBES)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFOXGLOVE_BRP_PROBES \
-	  --top-module foxglove_brp_tb --Mdir $(ECO2_PROBES)/obj -o bench -I$(ECO2_SRC)/rtl $(ECO2_RTL) models/*.v \
-	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO2_SRC)/tb/foxglove_brp_tb.sv \
-	  > $(ECO2_PROBES)/build.log 2>&1 || { tail -20 $(ECO2_PROBES)/build.log; exit 1; }
-	$(ECO2_PROBES)/obj/bench +test=readback > $(ECO2_PROBES)/readback.log 2>&1 || { tail -20 $(ECO2_PROBES)/readback.log; exit 1; }
+	$(SIMULATE) $(SIMULATE_DEFINE)FOXGLOVE_BRP_PROBES $(ECO2_RTL) models/*.v \
+	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO2_SRC)/tb/foxglove_brp_tb.sv --top foxglove_brp_tb \
+	  +test=readback > $(ECO2_PROBES)/readback.log 2>&1 || { tail -20 $(ECO2_PROBES)/readback.log; exit 1; }
 	grep -q '^BENCH PASS' $(ECO2_PROBES)/readback.log || { grep -m 5 'BENCH FAIL' $(ECO2_PROBES)/readback.log; exit 1; }
 	test "$$(grep -c '^BENCH coincide' $(ECO2_PROBES)/readback.log)" -eq $(PROBE_COUNT) \
 	  || { echo "eco2-probes: $(PROBE_COUNT) coincidence lines expected"; grep '^BENCH coincide' $(ECO2_PROBES)/readback.log; exit 1; }

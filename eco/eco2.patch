@@ -130,6 +130,15 @@
    localparam logic [7:0] OP_DONE = 8'h0F;
  
    // Clocks and run options
+@@ -54,7 +55,7 @@
+ 
+   // Design ports
+ 
+-  logic core_rst_n = 1'b0;
++  logic core_rst_n = 1'b1;
+   wire [3:0] lane_rst_n;
+   logic lane_rst_core_n [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+   wire [3:0] lane_valid;
 @@ -123,6 +124,7 @@
    bit verbose = 1'b0;
    bit ready_random = 1'b0;
@@ -147,7 +156,7 @@
      verbose = $test$plusargs("verbose");
  
      // Each lane gets its own phase, so no two lane clocks share an edge. The
-@@ -630,6 +632,88 @@
+@@ -630,6 +632,93 @@
      end
    end
  
@@ -168,6 +177,7 @@
 +  logic probe_dropped;
 +  logic probe_bad;
 +  logic probe_waiting;
++  longint probe_cycle = 0;
 +  longint probe_failed_cycle = -1;
 +  longint probe_dropped_cycle = -1;
 +  bit probe_bad_before = 1'b0;
@@ -186,22 +196,25 @@
 +
 +  task automatic coincide_check(input bit met, input string what);
 +    if (met) begin
-+      $display("BENCH coincide: %s in cycle %0d", what, core_cycles);
++      $display("BENCH coincide: %s in cycle %0d", what, probe_cycle);
 +    end else begin
 +      bench_fail($sformatf("clear of ERRORS in cycle %0d without %s (last seq_failed in cycle %0d, last dropped list in cycle %0d)",
-+                           core_cycles, what, probe_failed_cycle, probe_dropped_cycle));
++                           probe_cycle, what, probe_failed_cycle, probe_dropped_cycle));
 +    end
 +  endtask
 +
++  // The probes count cycles themselves, because the order of two blocks on
++  // one edge is not defined and the bench's own count may or may not have
++  // moved on. A probe names the edges before the one it samples at.
 +  always @(posedge core_clk) begin
 +    if (probe_failed === 1'b1) begin
-+      probe_failed_cycle = core_cycles;
++      probe_failed_cycle = probe_cycle;
 +    end
 +    if (probe_dropped === 1'b1) begin
-+      probe_dropped_cycle = core_cycles;
++      probe_dropped_cycle = probe_cycle;
 +    end
 +    if (verbose && (probe_failed === 1'b1 || probe_dropped === 1'b1 || probe_clear === 1'b1)) begin
-+      $display("BENCH probe cycle %0d: seq_failed %b dropped list %b clear %b (read %b write %b)", core_cycles,
++      $display("BENCH probe cycle %0d: seq_failed %b dropped list %b clear %b (read %b write %b)", probe_cycle,
 +               probe_failed, probe_dropped, probe_clear, probe_read_clear, probe_write_clear);
 +    end
 +    if (coincide_event == 8'd6 && probe_waiting === 1'b1 && probe_failed === 1'b1) begin
@@ -230,13 +243,29 @@
 +      probe_waited_event = 1'b0;
 +    end
 +    probe_bad_before = probe_bad === 1'b1;
++    probe_cycle = probe_cycle + 1;
 +  end
 +`endif
 +
    // Core-side script
  
    task automatic core_tick();
-@@ -713,6 +797,9 @@
+@@ -644,8 +733,13 @@
+     wait (setup_done);
+ 
+     // power-on reset
++    // The pin is high for the first 4 ns, so that each lane's write side sees
++    // its reset begin. The flops that detect that edge have no reset, and in
++    // a four-state simulator they would stay X through a reset held from
++    // time 0. The reset still ends at 20 ns plus the seed's share.
++    #4.0;
+     core_rst_n = 1'b0;
+-    #(20.0 + (seed % 7));
++    #(16.0 + (seed % 7));
+     core_tick();
+     core_rst_n = 1'b1;
+     res_ready = 1'b1;
+@@ -713,6 +807,9 @@
          OP_WAIT_VALID: begin
            while (!(res_valid === 1'b1)) core_tick();
          end
@@ -263,7 +292,7 @@
  A passing run ends with the line ``BENCH PASS``. Any mismatch prints a line
  that starts with ``BENCH FAIL``, with the time, the packet, the beat, the
  expected value and what was received, and then stops the run through
-@@ -41,6 +41,26 @@
+@@ -41,6 +41,37 @@
                     around each core reset
     =============== ==================================================================
  
@@ -272,12 +301,14 @@
 +signals (see Clears in the cycle of an event). Only RTL runs can take the
 +define, because the names do not exist in a netlist, and sign-off builds
 +the bench without it, since its bench must not reach inside the design.
-+``make eco2-probes`` repeats ``readback`` with the probes on the 1.2 copy,
-+from the project root, and fails unless all seven aims are met. In short::
++``make eco2-probes`` repeats ``readback`` with the probes on the 1.2 copy
++in the four-state simulator (tools/README.rst), from the project root, and
++fails unless all seven aims are met. The same build runs in Verilator, as
++sign-off's bench does::
 +
 +   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 +     -DFOXGLOVE_BRP_PROBES --top-module foxglove_brp_tb --Mdir build/probes \
-+     -o bench -Ibuild/eco2/src/rtl RTL_FILES models/*.v ICG_MODEL \
++     -o bench RTL_FILES models/*.v ICG_MODEL \
 +     build/eco2/src/tb/foxglove_brp_tb.sv
 +   build/probes/bench +test=readback +verbose
 +
@@ -285,12 +316,21 @@
 +``ICG_MODEL`` is the kit's model of its sequential cells
 +(``asap7sc7p5t_SEQ_RVT_TT_220101.v`` in the platform's ``verilog/stdcell``),
 +which holds the clock gate. ``+verbose`` then also prints every cycle with
-+a failed sequence, a dropped list or a clear.
++a failed sequence, a dropped list or a clear. Both simulators print the same
++cycles, because the probes keep a count of their own.
++
++The 1.2 bench holds ``core_rst_n`` high for the first 4 ns and then low
++until 20 ns plus the seed's share, as before. The lane write sides detect
++the start of their reset with flops that have no reset of their own, and
++with the pin low from time 0 those flops stay X in a four-state simulator,
++so no lane word was ever written and every run failed there. Verilator
++starts every flop at 0 and passed. The 1.0 and 1.1 benches keep the reset
++from time 0.
 +
  How the bench works
  -------------------
  
-@@ -151,6 +171,13 @@
+@@ -151,6 +182,13 @@
     08     core reset   [31:0] low time in ps, [35:32] lane resets pulsed with it
     09     lane reset   [31:0] low time in ps, [35:32] lanes
     0A     wait valid   until ``res_valid`` is high
@@ -304,7 +344,7 @@
     0F     done         waits for the lanes and every expected packet, then
                         600 quiet cycles
     ====== ============ ======================================================
-@@ -170,7 +197,7 @@
+@@ -170,7 +208,7 @@
  Runs
  ----
  
@@ -313,7 +353,7 @@
  
  .. table:: Runs
  
-@@ -210,18 +237,24 @@
+@@ -210,18 +248,24 @@
                                  the header and the value of a write to ERRORS, with the
                                  value sent after a failed sequence (discarded, the
                                  failure stays counted)
@@ -345,7 +385,7 @@
     single           R13         one-candidate sequences back to back, a failed one right
                                  behind a clean one whose list is still being ranked, one
                                  candidate with one transmit chain
-@@ -279,20 +312,94 @@
+@@ -279,20 +323,96 @@
  A failure or a list reaches the host a fixed number of core cycles after
  the lane words that cause it, but that number depends on the phase of the
  lane clocks against ``core_clk``, which the ports do not show. The bench is
@@ -402,7 +442,9 @@
 +What was run. Each idle count was moved by one cycle in both directions
 +and the ``readback`` run was repeated, with the probes and without them
 +(Verilator, the sign-off build with and without the define). With the
-+probes every change failed at the aimed clear:
++probes every change failed at the aimed clear. Once the probes had moved to
++the four-state simulator, ``FAILED_READ_IDLE`` 9 was run there again and
++failed with the first message below:
 +
 +.. table:: Idle counts moved by one cycle
 +
