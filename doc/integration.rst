@@ -186,6 +186,17 @@ leaves the command and result streams running. Reset does not clear the
 memories. A packet cut by ``core_rst_n`` is lost, and the MAC must drop a
 partial result packet when the next ``res_first`` arrives.
 
+A lane's write side comes up only after it has seen its reset begin, and
+the flops that see that edge, and the settle count behind them, have no
+reset of their own. In a four-state simulation that holds ``core_rst_n``
+low from time 0 they stay X, and no lane word is ever written. Hold the
+pin high for the first 4 ns, with the lane clocks running, or start the
+simulation's flops at zero. The 1.2 bench does the former. In silicon
+these flops power up at 0 or 1. We expect the write side to come up either
+way, because the settle count runs from any value and both sides of the
+buffer hold zero pointers until the pin rises, but this was argued and not
+shown in simulation from every power-up state.
+
 Modes and scan chains
 ---------------------
 

@@ -108,7 +108,11 @@ Open items
 - ``signoff run --release`` was not run on 1.2, since the slack fails.
 - The two rewired nets lose their M5 and M6 wiring; a cut that keeps it
   would leave those masks alone.
-- The coincidence probes of the bench run in Verilator on RTL only, by
-  ``make eco2-probes``, because sign-off's bench may not reach inside the
-  design.
+- The coincidence probes of the bench run on RTL only, in the four-state
+  simulator, by ``make eco2-probes``, because sign-off's bench may not
+  reach inside the design.
+- The bench holds ``core_rst_n`` high for its first 4 ns, because the lane
+  write sides' reset-start flops have no reset and stay X in a four-state
+  simulation from a reset held from time 0 (doc/integration.rst, Resets).
+- ``readback`` meets its aimed clears only at seed 1, sign-off's seed.
 - Everything open in 1.1 stays open (README).

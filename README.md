@@ -194,10 +194,20 @@ Open items and known weaknesses:
   for a later change of the clear in metal. There is no spare flop.
 - Two nets that 1.2 rewires lose old wiring on M5 and M6, so those masks
   change although the new wiring stays on M4.
-- The coincidence probes of the 1.2 bench run in Verilator on RTL only
-  (`make eco2-probes`); the simulator fails the `readback` run at packet 21
-  where Verilator and sign-off's bench pass it (tools/README.rst), which
-  was not looked into.
+- The coincidence probes of the 1.2 bench run on RTL only
+  (`make eco2-probes`), in the four-state simulator.
+- Each lane's write side detects the start of its reset with flops that
+  have no reset. With `core_rst_n` low from time 0 they stay X in a
+  four-state simulation and no lane word is written, so every run of the
+  1.0 and 1.1 benches fails in the simulator (Verilator starts flops at 0
+  and passes them). The 1.2 bench holds the pin high for its first 4 ns.
+  That silicon comes up from every power-up state of those flops is argued
+  in doc/integration.rst, not shown.
+- The `readback` run meets its aimed clears only at seed 1, the seed that
+  sign-off runs. At seeds 2, 3, 4, 6 and 7 the 1.2 bench fails it in
+  Verilator (seed 2: packet 225, an ERRORS read of 0 where 1 was
+  expected), because the reset's length follows the seed and moves the
+  lane clocks' phase.
 - 11 tie cells of the elastic buffers sit just outside their lane regions
   in the 1.0 layout, which the 1.0 floorplan check does not see because it
   reads the placed layout. The ECO moves them inside, for 1.1 only.
@@ -249,8 +259,8 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
 commit 1e0c158, with both ECOs' lock, design and bench included, an empty
 HOME, a bare environment and an empty build folder, it passed in 581 s,
-against an aim of 20 minutes. The coincidence probes of 1.2 need Verilator
-and run only in `make eco2-own-checks`, not in CI. The build folder is
+against an aim of 20 minutes. The coincidence probes of 1.2 run only in
+`make eco2-own-checks`, not in CI. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
