@@ -360,6 +360,21 @@ What failed on the way
 * Two runs of make in parallel raced on the same content stamps and one
   deleted a stamp. The stamps were rewritten with their old content; the
   build was not affected, but make must not run twice at once in a build.
+* The coincidence probes ran in Verilator at first, because the four-state
+  simulator failed the ``readback`` run at packet 21. The bench held
+  ``core_rst_n`` low from time 0, and the flops with which each lane's
+  write side detects the start of its reset have no reset, so they stayed
+  X there and no lane word was written (every run of the 1.0, 1.1 and 1.2
+  benches failed the same way). Verilator starts flops at 0. The 1.2 bench
+  now holds the pin high for its first 4 ns with the reset ending as
+  before, all 12 runs pass in both simulators with the same packet counts,
+  and ``make eco2-probes`` runs in the four-state simulator. The probes
+  also read the bench's cycle count on the edge that advances it, so the
+  two simulators printed cycles one apart. They keep their own count now.
+* The ``readback`` run meets its aims only at seed 1, which sign-off runs.
+  At seeds 2, 3, 4, 6 and 7 it fails in Verilator (seed 2: packet 225 read
+  0 where 1 was expected), because the reset's length follows the seed and
+  moves the lane clocks' phase against the aimed clears.
 
 What was not run
 ----------------
