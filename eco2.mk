@@ -316,3 +316,39 @@ eco2-doc-images: $(ECO2_PNR)/final.def flow/eco_image.tcl scripts/eco_picture.py
 eco2-view-compare:
 	$(MAKE) --no-print-directory eco-views eco2-views
 	python3 scripts/compare_views.py $(ECO_DIR)/views $(ECO2_DIR)/views | tee $(ECO2_DIR)/views/compare.txt
+
+# Trial of a read clear rebuilt from the earliest nets of 1.1
+# The patch of scripts/eco2_tree.py goes through the same metal-only stages
+# in a folder of its own, and the changed end points are timed at SS and FF.
+# It is not part of the release flow, and nothing else reads its results.
+ECO2_TREE := build/eco2_tree
+
+.PHONY: eco2-tree-trial
+eco2-tree-trial: eco2-bound $(ECO2_SYNTH) $(ECO2_PATCH_DIR)/endpoints.txt | $(ECO2_DIR)/start_checked.txt
+	rm -rf $(ECO2_TREE)
+	mkdir -p $(ECO2_TREE)/patch $(ECO2_TREE)/pnr
+	python3 scripts/eco2_tree.py --layout $(ECO2_BASE)/final.v --new $(ECO2_SYNTH) --def $(ECO2_BASE)/final.def \
+	  --spares $(ECO2_BASE)/spares.txt --liberty $(ECO2_LIBERTY) --lef $(ECO_LEFS) --timing $(ECO2_NET_TIMING) \
+	  --pins $(ECO2_BOUND)/pin_timing.txt --patch $(ECO2_PATCH_TCL) --patch-report $(ECO2_PATCH_DIR)/patch.txt \
+	  --prefix $(ECO2)_ --tcl $(ECO2_TREE)/patch/patch.tcl --report $(ECO2_TREE)/patch/patch.txt
+	RESULTS_DIR=$(ECO2_TREE)/pnr ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_TREE)/patch/patch.tcl \
+	  $(LAYOUT) flow/eco2_patch.tcl > $(ECO2_TREE)/pnr/13_patched.log 2>&1 || { tail -20 $(ECO2_TREE)/pnr/13_patched.log; exit 1; }
+	RESULTS_DIR=$(ECO2_TREE)/pnr $(LAYOUT) flow/eco2_route.tcl > $(ECO2_TREE)/pnr/14_route.log 2>&1 \
+	  || { tail -20 $(ECO2_TREE)/pnr/14_route.log; exit 1; }
+	python3 scripts/eco2_wiring.py splice --patched $(ECO2_TREE)/pnr/13_patched.def \
+	  --routed $(ECO2_TREE)/pnr/14_route.def --nets $(ECO2_TREE)/pnr/13_patched_nets.txt --out $(ECO2_TREE)/pnr/final.def
+	RESULTS_DIR=$(ECO2_TREE)/pnr ECO2_START=$(ECO2_START) $(LAYOUT) flow/eco2_finish.tcl \
+	  > $(ECO2_TREE)/pnr/final.log 2>&1 || { tail -20 $(ECO2_TREE)/pnr/final.log; exit 1; }
+	python3 scripts/eco2_wiring.py compare --start $(ECO_PNR)/final.def --final $(ECO2_TREE)/pnr/final_readback.def \
+	  --nets $(ECO2_TREE)/pnr/13_patched_nets.txt --report $(ECO2_TREE)/pnr/final_wiring.txt
+	RESULTS_DIR=$(ECO2_TREE)/pnr EXTRACT_STAGE=final $(LAYOUT) flow/eco_extract.tcl \
+	  > $(ECO2_TREE)/pnr/extract.log 2>&1 || { tail -20 $(ECO2_TREE)/pnr/extract.log; exit 1; }
+	for corner in $(CHECK_CORNERS); do \
+	  DEF=$(ECO2_TREE)/pnr/final.def SPEF=$(ECO2_TREE)/pnr/final.spef MODE=func CORNER=$$corner \
+	    ENDPOINTS=$(ECO2_PATCH_DIR)/endpoints.txt REPORT=$(ECO2_TREE)/endpoints_func_$$corner.rpt \
+	    $(TIME_SESSION) scripts/endpoint_slack.tcl > $(ECO2_TREE)/func_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO2_TREE)/func_$$corner.log; exit 1; }; \
+	done
+	tail -4 $(ECO2_TREE)/pnr/14_route_record.txt
+	tail -2 $(ECO2_TREE)/pnr/final_wiring.txt
+	python3 scripts/endpoint_summary.py $(ECO2_TREE)/endpoints_func_*.rpt | tee $(ECO2_TREE)/endpoints.txt

@@ -128,6 +128,138 @@ class Stimulus:
         return self.cache[key]
 
 
+def clear_terms(netlist, directions, liberty, def_file, timing_path, seed):
+    """The read clear's literals and every net near the command buffer that
+    carries one of them or a product of several, with its arrival"""
+    # Literals of the clear, as functions of the register states
+    functions = read_functions(liberty)
+    model = Model(netlist, directions, functions, "layout")
+    stimulus = Stimulus(seed)
+    mask = stimulus.mask
+
+    def register(name):
+        return stimulus(("reg", name))
+
+    select = register(HOST + COMMAND_RD)
+    literals = {}
+    for field, (bit, value) in HEAD_FIELDS.items():
+        head = (select & register(entry_register(1, bit))) | (~select & mask & register(entry_register(0, bit)))
+        literals[field] = head if value else ~head & mask
+    literals["head_valid"] = register(HOST + COUNT[0]) | register(HOST + COUNT[1])
+    for name, value in STATE.items():
+        state = register(HOST + name)
+        literals[name.split("$")[0]] = state if value else ~state & mask
+    clear = mask
+    for value in literals.values():
+        clear &= value
+    if not clear:
+        fail("the stimulus never meets the read clear")
+
+    # Every net of the host's corner of the die, in both polarities
+    places = read_places(def_file)
+    xs = [places[name][0] for name in places if name.startswith(HOST + "command_buffer")]
+    ys = [places[name][1] for name in places if name.startswith(HOST + "command_buffer")]
+    if not xs:
+        fail("no command buffer register placed")
+    centre = (sum(xs) / len(xs), sum(ys) / len(ys))
+    nets = [net for net, (cell, _) in netlist.driver.items()
+            if cell in places and not SEQUENTIAL.match(netlist.cells[cell][0])
+            and math.dist(places[cell], centre) <= 40.0]
+    values = model.evaluate(nets, stimulus, mask)
+    timing = read_net_timing(timing_path)
+
+    terms = []
+    for net, value in values.items():
+        if net not in timing:
+            continue
+        for polarity, function in (("", value), ("!", ~value & mask)):
+            if function in (0, mask):
+                continue
+            implied = [name for name, literal in literals.items() if not function & ~literal & mask]
+            if not implied:
+                continue
+            product = mask
+            for name in implied:
+                product &= literals[name]
+            if product == function:
+                terms.append((timing[net][0], polarity + net, frozenset(implied)))
+    terms.sort(key=lambda term: (term[0], -len(term[2]), term[1]))
+    return literals, terms, values, stimulus, model, centre
+
+
+def fastest_cover(terms, literals):
+    """Covers of every literal by existing nets, one for each arrival
+    threshold, each joined by a tree of two-input gates that always joins
+    the two earliest signals (the fastest such tree), with a tap gate where
+    the clear enters"""
+    gate = GATE_DELAY_PS["NAND2"]
+    best = None
+    for threshold in sorted({term[0] for term in terms}):
+        usable = [term for term in terms if term[0] <= threshold]
+        left = set(literals)
+        chosen = []
+        while left:
+            term = max(usable, key=lambda term: (len(term[2] & left), -term[0]))
+            if not term[2] & left:
+                break
+            chosen.append(term)
+            left -= term[2]
+        if left:
+            continue
+        arrivals = sorted(term[0] for term in chosen)
+        while len(arrivals) > 1:
+            first, second = arrivals.pop(0), arrivals.pop(0)
+            arrivals.append(max(first, second) + gate)
+            arrivals.sort()
+        reach = arrivals[0] + gate
+        if best is None or reach < best[0]:
+            best = (reach, chosen)
+    if best is None:
+        fail("the layout's nets do not cover the literals of the read clear")
+    return best
+
+
+def polar_tree(cover, seed, rounds_count=4000):
+    """The cover's nets joined in their polarities. A NAND2 joins two true
+    signals into an inverted one and a NOR2 two inverted ones into a true
+    one, an inverter turns one round, and an OAI21 tap takes the last two
+    inverted signals with the count bit's true polarity from a spare inverter
+    on its QN, so the tap also makes the last AND. Random greedy joins, the
+    earliest result kept. Returns the arrival at the tap's output, the gate
+    count and the two signals, each (arrival, inverted, node) with node a
+    net name or (function, inputs)."""
+    gate = GATE_DELAY_PS["NAND2"]
+    inverter = GATE_DELAY_PS["INV"]
+    rounds = random.Random(seed)
+    best = None
+    for _ in range(rounds_count):
+        signals = [(arrival, net.startswith("!"), net.lstrip("!")) for arrival, net, _ in cover]
+        gates = 0
+        while True:
+            true = sorted((signal for signal in signals if not signal[1]), key=lambda signal: signal[0])
+            inverted = sorted((signal for signal in signals if signal[1]), key=lambda signal: signal[0])
+            if len(signals) == 2 and len(inverted) == 2:
+                reach = max(signal[0] for signal in inverted) + gate
+                break
+            options = []
+            if len(true) >= 2 and len(signals) > 2:
+                options.append((true[:2], (max(true[0][0], true[1][0]) + gate, True, ("NAND2", true[:2]))))
+            if len(inverted) >= 2 and len(signals) > 2:
+                options.append((inverted[:2], (max(inverted[0][0], inverted[1][0]) + gate, False,
+                                               ("NOR2", inverted[:2]))))
+            if len(signals) == 2 or rounds.random() < 0.2:
+                first = min(true if len(signals) == 2 else signals, key=lambda signal: signal[0])
+                options.append(([first], (first[0] + inverter, not first[1], ("INV", [first]))))
+            used, result = min(options, key=lambda option: option[1][0] + rounds.random() * 15.0)
+            for signal in used:
+                signals.remove(signal)
+            signals.append(result)
+            gates += 1
+        if best is None or (reach, gates) < best[:2]:
+            best = (reach, gates, signals)
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=("pins", "report"))
@@ -171,59 +303,8 @@ def main():
     # required time counts, and the earliest of those binds
     earliest_required = min(max(required) for required in by_cell.values())
 
-    # Literals of the clear, as functions of the register states
-    functions = read_functions(arguments.liberty)
-    model = Model(netlist, directions, functions, "layout")
-    stimulus = Stimulus(arguments.seed)
-    mask = stimulus.mask
-
-    def register(name):
-        return stimulus(("reg", name))
-
-    select = register(HOST + COMMAND_RD)
-    literals = {}
-    for field, (bit, value) in HEAD_FIELDS.items():
-        head = (select & register(entry_register(1, bit))) | (~select & mask & register(entry_register(0, bit)))
-        literals[field] = head if value else ~head & mask
-    literals["head_valid"] = register(HOST + COUNT[0]) | register(HOST + COUNT[1])
-    for name, value in STATE.items():
-        state = register(HOST + name)
-        literals[name.split("$")[0]] = state if value else ~state & mask
-    clear = mask
-    for value in literals.values():
-        clear &= value
-    if not clear:
-        fail("the stimulus never meets the read clear")
-
-    # Every net of the host's corner of the die, in both polarities
-    places = read_places(arguments.def_file)
-    xs = [places[name][0] for name in places if name.startswith(HOST + "command_buffer")]
-    ys = [places[name][1] for name in places if name.startswith(HOST + "command_buffer")]
-    if not xs:
-        fail("no command buffer register placed")
-    centre = (sum(xs) / len(xs), sum(ys) / len(ys))
-    nets = [net for net, (cell, _) in netlist.driver.items()
-            if cell in places and not SEQUENTIAL.match(netlist.cells[cell][0])
-            and math.dist(places[cell], centre) <= 40.0]
-    values = model.evaluate(nets, stimulus, mask)
-    timing = read_net_timing(arguments.timing)
-
-    terms = []
-    for net, value in values.items():
-        if net not in timing:
-            continue
-        for polarity, function in (("", value), ("!", ~value & mask)):
-            if function in (0, mask):
-                continue
-            implied = [name for name, literal in literals.items() if not function & ~literal & mask]
-            if not implied:
-                continue
-            product = mask
-            for name in implied:
-                product &= literals[name]
-            if product == function:
-                terms.append((timing[net][0], polarity + net, frozenset(implied)))
-    terms.sort(key=lambda term: (term[0], -len(term[2]), term[1]))
+    literals, terms, values, stimulus, model, centre = clear_terms(netlist, directions, arguments.liberty, arguments.def_file,
+                                                          arguments.timing, arguments.seed)
     whole = [term for term in terms if len(term[2]) == len(literals)]
 
     report.append("")
@@ -243,34 +324,8 @@ def main():
     report.append("nets that carry the whole read clear: " +
                   (", ".join(f"{net} {arrival:.1f} ps" for arrival, net, _ in whole) if whole else "none"))
 
-    # Covers of every literal by existing nets, one for each arrival
-    # threshold, each joined by a tree of two-input gates that always joins
-    # the two earliest signals (the fastest such tree), with a tap gate where
-    # the clear enters
     gate = GATE_DELAY_PS["NAND2"]
-    best = None
-    for threshold in sorted({term[0] for term in terms}):
-        usable = [term for term in terms if term[0] <= threshold]
-        left = set(literals)
-        chosen = []
-        while left:
-            term = max(usable, key=lambda term: (len(term[2] & left), -term[0]))
-            if not term[2] & left:
-                break
-            chosen.append(term)
-            left -= term[2]
-        if left:
-            continue
-        arrivals = sorted(term[0] for term in chosen)
-        while len(arrivals) > 1:
-            first, second = arrivals.pop(0), arrivals.pop(0)
-            arrivals.append(max(first, second) + gate)
-            arrivals.sort()
-        reach = arrivals[0] + gate
-        if best is None or reach < best[0]:
-            best = (reach, chosen)
-    if best is None:
-        fail("the layout's nets do not cover the literals of the read clear")
+    best = fastest_cover(terms, literals)
     earliest, cover = best
     report.append("")
     report.append(f"fastest cover: {len(cover)} nets, the latest at {max(term[0] for term in cover):.1f} ps: " +
@@ -279,39 +334,9 @@ def main():
                   f"brings the clear to the counters at {earliest:.1f} ps at the earliest")
     report.append(f"earliest required time where the clear can enter: {earliest_required:.1f} ps")
 
-    # The same nets in their polarities. A NAND2 joins two true signals into
-    # an inverted one and a NOR2 two inverted ones into a true one, an
-    # inverter turns one round, and an OAI21 tap takes the last two inverted
-    # signals with the count bit's true polarity from a spare inverter on its
-    # QN, so the tap also makes the last AND. Random greedy joins, the
-    # earliest result kept.
+    reach, gates, _ = polar_tree(cover, arguments.seed)
+    polar = (reach, gates)
     inverter = GATE_DELAY_PS["INV"]
-    rounds = random.Random(arguments.seed)
-    polar = None
-    for _ in range(4000):
-        signals = [(arrival, net.startswith("!")) for arrival, net, _ in cover]
-        gates = 0
-        while True:
-            true = sorted(signal for signal in signals if not signal[1])
-            inverted = sorted(signal for signal in signals if signal[1])
-            if len(signals) == 2 and len(inverted) == 2:
-                reach = max(inverted)[0] + gate
-                break
-            options = []
-            if len(true) >= 2 and len(signals) > 2:
-                options.append((true[:2], (max(true[1][0], true[0][0]) + gate, True)))
-            if len(inverted) >= 2 and len(signals) > 2:
-                options.append((inverted[:2], (max(inverted[1][0], inverted[0][0]) + gate, False)))
-            if len(signals) == 2 or rounds.random() < 0.2:
-                first = min(true) if len(signals) == 2 else min(signals)
-                options.append(([first], (first[0] + inverter, not first[1])))
-            used, result = min(options, key=lambda option: option[1][0] + rounds.random() * 15.0)
-            for signal in used:
-                signals.remove(signal)
-            signals.append(result)
-            gates += 1
-        if polar is None or (reach, gates) < polar:
-            polar = (reach, gates)
     report.append(f"with polarities, NAND2 and NOR2 at {gate:.0f} ps, inverters at {inverter:.0f} ps and an OAI21 tap "
                   f"that makes the last AND: {polar[1]} gates and the tap, the clear at the counters at "
                   f"{polar[0]:.1f} ps, no wire")
