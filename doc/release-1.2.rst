@@ -103,8 +103,9 @@ Open items
   (``signoff/pending``). No patch from the spares meets it; three were
   tried. A read clear rebuilt from the earliest nets of 1.1 would need at
   least 20 spares in three groups and would leave an estimated 25.7 ps for
-  all wire and load at the adder, less than the nets between the groups
-  take (``make eco2-bound``); it was not built or routed.
+  all wire and load at the adder (``make eco2-bound``). A routed trial of
+  such a patch, 25 spares in four groups, missed by 353.8 ps and rerouted
+  wiring up to M7 (``make eco2-tree-trial``).
 - ``signoff run --release`` was not run on 1.2, since the slack fails.
 - The two rewired nets lose their M5 and M6 wiring; a cut that keeps it
   would leave those masks alone.

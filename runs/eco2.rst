@@ -260,7 +260,7 @@ bit's inverter already need 19, so the patch spans at least three groups,
 the third 26 um or more away, and its critical path crosses at least one
 such net between groups as well as the 14 to 22 um from the multiplexer
 to the first group. By this count the clear arrives at or past the limit,
-and we did not build the patch. A decode ahead of the head multiplexer,
+and the routed trial below misses by far more. A decode ahead of the head multiplexer,
 from the two entries' registers at 268 to 277 ps, would need twice the
 gates in at least five groups, the nearest after those two at 35.6 to
 47.2 um. 1.2 therefore stops here, and its slack stands in
@@ -268,9 +268,43 @@ gates in at least five groups, the nearest after those two at 35.6 to
 
 The figures are estimates. They take 30 ps for every two-input gate, the
 figure that the patch script uses, where the Liberty tables give 25 to
-36 ps at 2 fF and 18 to 25 ps at 1.5 fF with 20 ps of input slew. A patch
-that closes, if one exists, lies within a few tens of picoseconds of the
-limit either way, and only a routed trial would tell.
+36 ps at 2 fF and 18 to 25 ps at 1.5 fF with 20 ps of input slew.
+
+A routed trial
+--------------
+
+To put a measured figure beside the estimate, ``make eco2-tree-trial``
+builds that patch and takes it through the same metal-only stages in
+``build/eco2_tree``. ``scripts/eco2_tree.py`` joins the 16 nets of the
+fastest cover in the tree above, gives the two most pressed adder bits an
+OAI21 tap with an inverter on the count bit, gives the other seven clear
+loads the write clear ORed with the read clear by an AO22, and keeps the
+ID fix of the default patch. Every gate takes the free spare that can make
+its function (a NAND2 also from an AOI21 or OAI21 with one input left on
+the tie, a NOR2 also from an AOI21) nearest the centre of the cells that
+it joins, the gates with the least estimated slack first. The script's
+simulation finds the patched netlist equal to the 1.2 synthesis at every
+register. From the trial::
+
+   eco2_tree: 25 spares in 4 groups (spare_g16 spare_g25 spare_g26 spare_g36), 10 load pins moved
+   touched nets: 51, of them new: 25
+   highest changed layer: M7 (new wiring up to M4, removed wiring up to M7)
+   wire length of the touched nets: 1521.11 um
+   worst setup of the design, func slow: -353.8 ps, u_host.command_rd$_DFF_P_/QN
+     to u_host.bad_count[7]$_DFFE_PP_/D
+
+That is 166 ps worse than the default patch. On the path to
+``dropped_count[7]`` the clear crosses between ``spare_g36`` and
+``spare_g26`` four times, and each spare there drives 5 to 14 fF of wire
+and pins, which takes it 75 to 135 ps where the estimate allows 30. The
+trial also shows a second obstacle. The 16 nets that the tree reads gain a
+load, so the stage reroutes them as touched nets, and the wiring that they
+lose reaches M7, which the frozen layers of 1.2 keep. An earlier order of
+the spare choice, with the gates nearest the loads first, gave -394.2 ps
+and 1,287 um. We stopped there. A patch that closes would need the
+critical gates of the tree in one group beside the adder, which no group
+near the host has room for, and a cut of the existing nets' wiring that
+keeps their upper layers.
 
 Sign-off of the 1.2 layout
 --------------------------
@@ -380,8 +414,8 @@ What was not run
 ----------------
 
 * ``signoff run --release`` on 1.2, because the slack fails.
-* A patch built from a new decode of the read. ``make eco2-bound`` leaves
-  such a patch 25.7 ps before wire and load, which the nets between spare
-  groups take (above). No routed trial of it was made.
+* A patch built from a new decode of the read went only as far as a routed
+  trial (-353.8 ps, above). A decode ahead of the head multiplexer was not
+  built.
 * A cut of the two old nets' wiring that keeps their M5 and M6 shapes, which
   would spare those masks.

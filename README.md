@@ -137,8 +137,8 @@ V1 to V5; no base layer differs. Sign-off proves the patch equal to the
 V6 up kept. Setup does not close: the read clear reaches the ripple adder
 of `dropped_count` after the write clear, which had only +42.1 ps in 1.1,
 and sign-off reads -187.8 ps (24 end points, func, SS). Three patches from
-the spares were tried and none meets it, and a metal-only change adds no
-cells, so 1.2 stops there. The miss stands in `signoff/pending`, and the
+the spares were tried and a fourth was routed as a trial, none meets it,
+and a metal-only change adds no cells, so 1.2 stops there. The miss stands in `signoff/pending`, and the
 run record is [runs/eco2.rst](runs/eco2.rst).
 
 | figure | limit | 1.1 | 1.2 |
@@ -186,9 +186,10 @@ Open items and known weaknesses:
   path and is not released. Rebuilt from the earliest nets of 1.1, the
   read clear would need at least 20 spare gates in three groups and would
   have an estimated 25.7 ps left for all wire and load at bit 0 of the
-  adder, less than the nets between three spare groups take (`make
-  eco2-bound`, runs/eco2.rst); it was not built or routed. Its Liberty models give `core_clk` a minimum period of
-  1,211.1 ps at SS.
+  adder (`make eco2-bound`). A routed trial of such a patch, 25 spares in
+  four groups, missed by 353.8 ps and rerouted wiring up to M7 (`make
+  eco2-tree-trial`, runs/eco2.rst). The 1.2 Liberty models give
+  `core_clk` a minimum period of 1,211.1 ps at SS.
 - The 1.1 ECO's margin rests on the ripple carry of `dropped_count`
   (+23.2 ps in the layout tool, +42.1 ps in sign-off), which leaves no room
   for a later change of the clear in metal. There is no spare flop.
@@ -251,6 +252,8 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
     make eco2-doc-images                    # picture of the change
     make eco2-bound                         # how early a read clear from
                                             # the 1.1 nets could arrive
+    make eco2-tree-trial                    # routed trial of a clear rebuilt
+                                            # from those nets (fails timing)
 
 `SIGNOFF_ARGS` goes to every sign-off run, `ECO_SIGNOFF_ARGS` and
 `ECO2_SIGNOFF_ARGS` to one ECO's alone. `make ci` also runs `lock`,
