@@ -284,7 +284,9 @@ its function (a NAND2 also from an AOI21 or OAI21 with one input left on
 the tie, a NOR2 also from an AOI21) nearest the centre of the cells that
 it joins, the gates with the least estimated slack first. The script's
 simulation finds the patched netlist equal to the 1.2 synthesis at every
-register. From the trial::
+register, and it failed once when the tap's inputs were swapped by hand in
+a copy of the script (seven ``dropped_count`` registers differ). From the
+trial::
 
    eco2_tree: 25 spares in 4 groups (spare_g16 spare_g25 spare_g26 spare_g36), 10 load pins moved
    touched nets: 51, of them new: 25
