@@ -73,7 +73,9 @@ Figures and verdict
 
 The figures are those of ``make signoff SIGNOFF_ARGS=--record`` from a
 clean clone of commit 1e0c158 (run record ECO 2 and
-``runs/excerpts/signoff_eco2_1e0c158.txt``). On the 1.2 configuration every
+``runs/excerpts/signoff_eco2_1e0c158.txt``), which a clean run at 2c65bc0
+repeated with the same layouts and verdicts
+(``runs/excerpts/signoff_eco2_2c65bc0.txt``). On the 1.2 configuration every
 sign-off check passed except ``slack``: setup at SS in func mode is
 -187.8 ps, hold +7.5 ps. The verdict is SIGNOFF OPEN with that miss in
 ``signoff/pending``. The static drop (2.05%), wire length (250,038 um),

@@ -113,3 +113,12 @@ SIGNOFF OPEN, its setup miss pending (run record ECO 2). The run added the
 Excerpts are in ``runs/excerpts/signoff_1e0c158.txt`` and
 ``signoff_eco2_1e0c158.txt``. An earlier clean run at 5b7e2a2 was stopped
 in the 1.2 sign-off after its patch came out in another order (ECO 2).
+
+The same command from a clean clone of commit 2c65bc0, after the 1.2 bench
+began with its reset pin high and its coincidence probes moved to the
+four-state simulator, took 103.7 min. The final DEF files of 1.0, 1.1 and
+1.2 were byte for byte those of the run at 1e0c158, the verdicts the same
+(1.0 and 1.1 SIGNOFF PASS with 27 and 28 passed, 1.2 SIGNOFF OPEN with 27
+passed and the setup miss pending), and ``runs/signoff.csv`` came out
+unchanged. Excerpts are in ``runs/excerpts/signoff_2c65bc0.txt`` and
+``signoff_eco2_2c65bc0.txt``.

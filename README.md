@@ -102,8 +102,11 @@ from a clean clone of commit 1e0c158 with an empty build folder rebuilt 1.0
 and 1.1 with final DEF files byte for byte those of the signed-off builds,
 matched the 1.1 layout against its digest in `runs/`, and gave **SIGNOFF
 PASS** on both (1.0: 27 passed, 1.1: 28 passed) with every own
-check and the views passing (`runs/excerpts/signoff_1e0c158.txt`). It
-renewed `runs/signoff.csv`.
+check and the views passing. It renewed `runs/signoff.csv`. The same run
+from a clean clone of commit 2c65bc0, after the 1.2 bench change below,
+gave the same DEF files for all three releases and the same verdicts and
+figures (`runs/excerpts/signoff_2c65bc0.txt`), and left
+`runs/signoff.csv` unchanged.
 
 | figure | limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -156,14 +159,16 @@ run record is [runs/eco2.rst](runs/eco2.rst).
 | masks cut again | metal only | all | M2 to M6, V1 to V5 |
 | core_clk insertion and skew, SS | 350 ps, 80 ps | 196.1, 27.5 ps | 196.1, 27.5 ps |
 
-The 1.2 figures come from the clean run at commit 1e0c158, whose 1.2
+The 1.2 figures come from the clean run at commit 2c65bc0, whose 1.2
 sign-off gave SIGNOFF OPEN with the setup miss pending
-(`runs/excerpts/signoff_eco2_1e0c158.txt`). Its own checks pass but the
-slack of the changed end points and the comparison of its Liberty models
-with 1.1's, which fail on the same path; `signoff run --release` was not
-run on 1.2. Because of those two own checks, `make signoff` exits with an
-error after building and checking all three releases (103 min for the run
-at 1e0c158).
+(`runs/excerpts/signoff_eco2_2c65bc0.txt`), as the run at 1e0c158 had.
+Later commits change only documents and the analysis targets `eco2-bound`
+and `eco2-tree-trial`, which `make signoff` does not run. The own checks
+of 1.2 pass but the slack of the changed end points and the comparison of
+its Liberty models with 1.1's, which fail on the same path; `signoff run
+--release` was not run on 1.2. Because of those two own checks, `make
+signoff` exits with an error after building and checking all three
+releases (103.7 min for the run at 2c65bc0).
 
 ![1.2: used spares (yellow) and the cells whose pins moved (cyan)](doc/images/eco2_patch.png)
 
@@ -260,8 +265,8 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
 `design` and `bench` on both ECOs' configurations.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
-commit 1e0c158, with both ECOs' lock, design and bench included, an empty
-HOME, a bare environment and an empty build folder, it passed in 581 s,
+commit 2c65bc0, with both ECOs' lock, design and bench included, an empty
+HOME, a bare environment and an empty build folder, it passed in 559 s,
 against an aim of 20 minutes. The coincidence probes of 1.2 run only in
 `make eco2-own-checks`, not in CI. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
