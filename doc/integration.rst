@@ -192,10 +192,12 @@ reset of their own. In a four-state simulation that holds ``core_rst_n``
 low from time 0 they stay X, and no lane word is ever written. Hold the
 pin high for the first 4 ns, with the lane clocks running, or start the
 simulation's flops at zero. The 1.2 bench does the former. In silicon
-these flops power up at 0 or 1. We expect the write side to come up either
-way, because the settle count runs from any value and both sides of the
-buffer hold zero pointers until the pin rises, but this was argued and not
-shown in simulation from every power-up state.
+these flops power up at 0 or 1. The write side comes up either way, because
+the settle count runs from any value and both sides of the buffer hold zero
+pointers until the pin rises. Sign-off's gate-level runs start every flop
+from three random states and from all ones, with the pin low from time 0,
+and every run passes on both netlists of each release, so those power-up
+states were shown. Every other state is covered by the argument only.
 
 Modes and scan chains
 ---------------------

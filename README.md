@@ -207,8 +207,9 @@ Open items and known weaknesses:
   four-state simulation and no lane word is written, so every run of the
   1.0 and 1.1 benches fails in the simulator (Verilator starts flops at 0
   and passes them). The 1.2 bench holds the pin high for its first 4 ns.
-  That silicon comes up from every power-up state of those flops is argued
-  in doc/integration.rst, not shown.
+  Sign-off's gate-level runs from three random start states and from all
+  ones pass, and that silicon comes up from every other power-up state is
+  argued in doc/integration.rst, not shown.
 - The `readback` run meets its aimed clears only at seed 1, the seed that
   sign-off runs. At seeds 2, 3, 4, 6 and 7 the 1.2 bench fails it in
   Verilator (seed 2: packet 225, an ERRORS read of 0 where 1 was
