@@ -195,9 +195,9 @@ simulation's flops at zero. The 1.2 bench does the former. In silicon
 these flops power up at 0 or 1. The write side comes up either way, because
 the settle count runs from any value and both sides of the buffer hold zero
 pointers until the pin rises. Sign-off's gate-level runs start every flop
-from three random states and from all ones, with the pin low from time 0,
-and every run passes on both netlists of each release, so those power-up
-states were shown. Every other state is covered by the argument only.
+from three random states and from all ones, and every run passes on both
+netlists of each release (the 1.0 and 1.1 benches with the pin low from
+time 0), so those power-up states were shown. Every other state is covered by the argument only.
 
 Modes and scan chains
 ---------------------
