@@ -213,7 +213,7 @@ times the input pins of the ten cells whose inputs the patch moved
 (``scripts/pin_timing.tcl``, 1.1 layout, func mode, SS) and simulates the
 1.1 netlist to find every net near the command buffer that carries one of
 the clear's 18 literals, or a product of several, with its arrival from
-the net timing of the patch stage. Run at commit 6f171a9 on the 1.1 layout
+the net timing of the patch stage. Run at commit 1f5cb2a on the 1.1 layout
 that matches the release digest::
 
    eco1_099307/A _000977_ 289.6 309.7 599.3      (bit 0 of dropped_count, count side)
@@ -260,10 +260,10 @@ bit's inverter already need 19, so the patch spans at least three groups,
 the third 26 um or more away, and its critical path crosses at least one
 such net between groups as well as the 14 to 22 um from the multiplexer
 to the first group. By this count the clear arrives at or past the limit,
-and the routed trial below misses by far more. A decode ahead of the head multiplexer,
-from the two entries' registers at 268 to 277 ps, would need twice the
-gates in at least five groups, the nearest after those two at 35.6 to
-47.2 um. 1.2 therefore stops here, and its slack stands in
+and the routed trial below misses by far more. A decode ahead of the head
+multiplexer, from the two entries' registers at 268 to 277 ps, would need
+twice the gates in at least five groups, the nearest after those two at
+35.6 to 47.2 um. 1.2 therefore stops here, and its slack stands in
 ``signoff/pending``.
 
 The figures are estimates. They take 30 ps for every two-input gate, the
@@ -295,9 +295,10 @@ trial::
    worst setup of the design, func slow: -353.8 ps, u_host.command_rd$_DFF_P_/QN
      to u_host.bad_count[7]$_DFFE_PP_/D
 
-That is 166 ps worse than the default patch. On the path to
-``dropped_count[7]`` the clear crosses between ``spare_g36`` and
-``spare_g26`` four times, and each spare there drives 5 to 14 fF of wire
+That is 142.7 ps worse than the default patch in the same timing session
+(-211.1 ps). On the path to ``dropped_count[7]`` the clear crosses between
+``spare_g36`` and ``spare_g26`` five times, the last from the tap in
+``spare_g36`` to the adder, and each spare on it drives 5 to 14 fF of wire
 and pins, which takes it 75 to 135 ps where the estimate allows 30. The
 trial also shows a second obstacle. The 16 nets that the tree reads gain a
 load, so the stage reroutes them as touched nets, and the wiring that they
