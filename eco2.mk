@@ -278,22 +278,44 @@ eco2-slack: $(ECO2_CHECKS)/slack/sessions.done
 # Coincidence probes of the bench
 # Sign-off's bench may not reach inside the design, so the runs whose events
 # are aimed at the cycle of a clear of ERRORS are repeated on the RTL with
-# the probes on the host's signals, which must see every aim met.
+# the probes on the host's signals, which must see every aim met. The aims
+# hold one idle count for each of the seeds 1 to 7, and every seed runs.
 ECO2_PROBES := $(ECO2_CHECKS)/probes
 PROBE_COUNT := 7
+PROBE_SEEDS := 1 2 3 4 5 6 7
 
-.PHONY: eco2-probes
+.PHONY: eco2-probes eco2-aims
 eco2-probes: eco2-source
 	rm -rf $(ECO2_PROBES)
 	mkdir -p $(ECO2_PROBES)
-	$(SIMULATE) $(SIMULATE_DEFINE)FOXGLOVE_BRP_PROBES $(ECO2_RTL) models/*.v \
-	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO2_SRC)/tb/foxglove_brp_tb.sv --top foxglove_brp_tb \
-	  +test=readback > $(ECO2_PROBES)/readback.log 2>&1 || { tail -20 $(ECO2_PROBES)/readback.log; exit 1; }
-	grep -q '^BENCH PASS' $(ECO2_PROBES)/readback.log || { grep -m 5 'BENCH FAIL' $(ECO2_PROBES)/readback.log; exit 1; }
-	test "$$(grep -c '^BENCH coincide' $(ECO2_PROBES)/readback.log)" -eq $(PROBE_COUNT) \
-	  || { echo "eco2-probes: $(PROBE_COUNT) coincidence lines expected"; grep '^BENCH coincide' $(ECO2_PROBES)/readback.log; exit 1; }
-	grep '^BENCH coincide' $(ECO2_PROBES)/readback.log
-	@echo "eco2-probes: pass, every aimed clear met its event"
+	for seed in $(PROBE_SEEDS); do \
+	  { $(SIMULATE) $(SIMULATE_DEFINE)FOXGLOVE_BRP_PROBES $(ECO2_RTL) models/*.v \
+	      $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO2_SRC)/tb/foxglove_brp_tb.sv --top foxglove_brp_tb \
+	      +test=readback +seed=$$seed > $(ECO2_PROBES)/readback_seed$$seed.log 2>&1; \
+	    echo $$? > $(ECO2_PROBES)/readback_seed$$seed.rc; } & \
+	done; wait
+	status=0; \
+	for seed in $(PROBE_SEEDS); do \
+	  log=$(ECO2_PROBES)/readback_seed$$seed.log; \
+	  if [ "$$(cat $(ECO2_PROBES)/readback_seed$$seed.rc)" != 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "eco2-probes: seed $$seed failed"; grep -m 3 'BENCH FAIL' $$log || tail -5 $$log; status=1; \
+	  elif [ "$$(grep -c '^BENCH coincide' $$log)" -ne $(PROBE_COUNT) ]; then \
+	    echo "eco2-probes: seed $$seed: $(PROBE_COUNT) coincidence lines expected"; grep '^BENCH coincide' $$log; status=1; \
+	  else \
+	    echo "seed $$seed: $$(grep '^BENCH coincide' $$log | sed -E 's/.* in cycle ([0-9]+)$$/\1/' | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	test $$status = 0
+	@echo "eco2-probes: pass, every aimed clear met its event at seeds $(PROBE_SEEDS)"
+
+# The aims' idle counts against fresh traces at every seed (Verilator, as
+# sign-off's bench); fails when the table in the generator differs
+eco2-aims: eco2-source
+	rm -rf $(ECO2_CHECKS)/aims
+	python3 $(ECO2_SRC)/tests/take_aims.py --rtl $(ECO2_RTL) --models models/*.v \
+	  --cell-model $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --work $(ECO2_CHECKS)/aims \
+	  > $(ECO2_CHECKS)/aims.log 2>&1 || { grep -v '^  \|^readback:' $(ECO2_CHECKS)/aims.log | tail -20; exit 1; }
+	grep -v '^  \|^readback:' $(ECO2_CHECKS)/aims.log | tail -5
 
 # Pictures of the change for the documents, committed; remake them with
 # make eco2-doc-images. The used spares are yellow and the cells whose pins

@@ -340,8 +340,9 @@ database, each held in the same way before its work began. Each row names the te
        replay the same stimulus cycle for cycle. The idle counts were taken
        again from a trace of 1.2, and each aimed run was seen to fail with
        its count moved by one cycle.
-     - ``make eco2-probes`` (seven aims met); ``tests/README.rst``, Idle
-       counts moved by one cycle.
+     - ``make eco2-probes`` (seven aims met at each of the seeds 1 to 7);
+       ``make eco2-aims``; ``tests/README.rst``, Idle counts moved by one
+       cycle.
 
 Checked and found to hold in the first review: the window memory rotation
 (each write of subfield ``k + 1`` lands on an address read by subfield ``k``

@@ -112,10 +112,11 @@ Open items
 - The two rewired nets lose their M5 and M6 wiring; a cut that keeps it
   would leave those masks alone.
 - The coincidence probes of the bench run on RTL only, in the four-state
-  simulator, by ``make eco2-probes``, because sign-off's bench may not
-  reach inside the design.
+  simulator, by ``make eco2-probes`` (also in CI), because sign-off's
+  bench may not reach inside the design.
 - The bench holds ``core_rst_n`` high for its first 4 ns, because the lane
   write sides' reset-start flops have no reset and stay X in a four-state
   simulation from a reset held from time 0 (doc/integration.rst, Resets).
-- ``readback`` meets its aimed clears only at seed 1, sign-off's seed.
+- ``readback`` aims its clears with idle counts taken for each of the
+  seeds 1 to 7, and fails at any other seed with a message that says so.
 - Everything open in 1.1 stays open (README).

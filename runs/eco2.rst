@@ -408,10 +408,21 @@ What failed on the way
   and ``make eco2-probes`` runs in the four-state simulator. The probes
   also read the bench's cycle count on the edge that advances it, so the
   two simulators printed cycles one apart. They keep their own count now.
-* The ``readback`` run meets its aims only at seed 1, which sign-off runs.
-  At seeds 2, 3, 4, 6 and 7 it fails in Verilator (seed 2: packet 225 read
-  0 where 1 was expected), because the reset's length follows the seed and
-  moves the lane clocks' phase against the aimed clears.
+* The ``readback`` run met its aims only at seeds 1 and 5, of which sign-off
+  runs 1. At seeds 2, 3, 4, 6 and 7 it failed in Verilator (seed 2: packet
+  225 read 0 where 1 was expected), because the seed moves the lane
+  clocks' phases and the reset's length against the aimed clears. The
+  aims now hold one idle count for each of the seeds 1 to 7, taken from
+  probe traces by ``tests/take_aims.py`` of the 1.2 copy (three rounds,
+  each miss one cycle), and the run fails at any other seed with a message
+  that says so. ``make eco2-probes`` runs all seven seeds in the four-state
+  simulator and printed the same cycles as Verilator. In that simulator,
+  with ``DROPPED_READ_IDLE`` moved from 29 to 30 at seed 4, the probes
+  failed at cycle 11478 (last dropped list in 11477), and at seed 8 the
+  run failed at the first aim. ``make eco2-aims`` repeats the traces and
+  fails when the table differs. All 12 sign-off runs of the 1.2 bench and
+  ``readback`` at seeds 2 to 7 pass in Verilator without the probes, and
+  the 1.1 host still fails ``readback``, ``resets`` and ``backpressure``.
 
 What was not run
 ----------------

@@ -201,7 +201,7 @@ Open items and known weaknesses:
 - Two nets that 1.2 rewires lose old wiring on M5 and M6, so those masks
   change although the new wiring stays on M4.
 - The coincidence probes of the 1.2 bench run on RTL only
-  (`make eco2-probes`), in the four-state simulator.
+  (`make eco2-probes`, in CI too), in the four-state simulator.
 - Each lane's write side detects the start of its reset with flops that
   have no reset. With `core_rst_n` low from time 0 they stay X in a
   four-state simulation and no lane word is written, so every run of the
@@ -210,11 +210,10 @@ Open items and known weaknesses:
   Sign-off's gate-level runs from three random start states and from all
   ones pass, and that silicon comes up from every other power-up state is
   argued in doc/integration.rst, not shown.
-- The `readback` run meets its aimed clears only at seed 1, the seed that
-  sign-off runs. At seeds 2, 3, 4, 6 and 7 the 1.2 bench fails it in
-  Verilator (seed 2: packet 225, an ERRORS read of 0 where 1 was
-  expected), because the reset's length follows the seed and moves the
-  lane clocks' phase.
+- The `readback` run of the 1.2 bench aims its clears with idle counts
+  taken for each of the seeds 1 to 7 (`tests/take_aims.py` in the 1.2
+  copy, checked by `make eco2-aims`), and fails at any other seed with a
+  message that says so. Before, it met its aims only at seeds 1 and 5.
 - 11 tie cells of the elastic buffers sit just outside their lane regions
   in the 1.0 layout, which the 1.0 floorplan check does not see because it
   reads the placed layout. The ECO moves them inside, for 1.1 only.
@@ -256,6 +255,8 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
     make eco2-views                         # its views and spare list
     make eco2-signoff                       # its sign-off, own checks, views
     make eco2-doc-images                    # picture of the change
+    make eco2-aims                          # the bench's aimed idle counts
+                                            # against fresh traces, seeds 1-7
     make eco2-bound                         # how early a read clear from
                                             # the 1.1 nets could arrive
     make eco2-tree-trial                    # routed trial of a clear rebuilt
@@ -263,13 +264,15 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
 
 `SIGNOFF_ARGS` goes to every sign-off run, `ECO_SIGNOFF_ARGS` and
 `ECO2_SIGNOFF_ARGS` to one ECO's alone. `make ci` also runs `lock`,
-`design` and `bench` on both ECOs' configurations.
+`design` and `bench` on both ECOs' configurations, and the 1.2 coincidence
+probes.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
 commit 2c65bc0, with both ECOs' lock, design and bench included, an empty
 HOME, a bare environment and an empty build folder, it passed in 559 s,
-against an aim of 20 minutes. The coincidence probes of 1.2 run only in
-`make eco2-own-checks`, not in CI. The build folder is
+against an aim of 20 minutes. Since then, `make ci` also runs the
+coincidence probes of 1.2 at seeds 1 to 7 (`make eco2-probes`, a few
+seconds). The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
