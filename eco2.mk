@@ -147,7 +147,7 @@ $(STAMPS)/eco2_patched.sum: $(ECO2_START) $(ECO2_PATCH_TCL)
 eco2-patched: $(ECO2_PNR)/13_patched.def
 
 $(ECO2_PNR)/13_patched.def $(ECO2_PNR)/13_patched_nets.txt: LAYOUT_THREADS = $(ECO2_THREADS)
-$(ECO2_PNR)/13_patched_nets.txt: $(ECO2_PNR)/13_patched.def ;
+$(ECO2_PNR)/13_patched_nets.txt $(ECO2_PNR)/13_patched_pins.txt $(ECO2_PNR)/13_patched_vias.txt: $(ECO2_PNR)/13_patched.def ;
 
 # The start must be the 1.1 that shipped: its layout is checked against the
 # digest in runs/ before the patch goes in.
@@ -164,16 +164,37 @@ $(ECO2_PNR)/13_patched.def: $(STAMPS)/eco2_patched.sum | $(ECO2_DIR)/start_check
 	  > $(ECO2_PNR)/13_patched.log 2>&1 || { tail -20 $(ECO2_PNR)/13_patched.log; exit 1; }
 	cat $(ECO2_PNR)/13_patched_record.txt
 
+# Kept wiring
+# Each touched net's old wiring stays, for the net that now holds most of
+# its pins; only its first-layer vias on the pins that went elsewhere are
+# cut. The router then joins the new pins to it, so that the layers that the
+# old wiring reached above the new wiring keep their masks.
+# Wiring up to ECO2_REUSE_ABOVE is drawn anew anyway, since the new wiring
+# needs those layers, so only wiring that reaches above it is kept.
+ECO2_REUSE_ABOVE := M4
+STAMP_FILES_eco2_reuse = scripts/eco2_wiring.py $(ECO_PNR)/final.def $(addprefix $(ECO2_PNR)/13_patched, .def _nets.txt _pins.txt _vias.txt)
+STAMP_TEXT_eco2_reuse = $(ECO2) $(ECO2_REUSE_ABOVE)
+$(STAMPS)/eco2_reuse.sum: $(ECO2_PNR)/13_patched.def
+
+$(ECO2_PNR)/13_reuse.def: $(STAMPS)/eco2_reuse.sum
+	python3 scripts/eco2_wiring.py reuse --start $(ECO_PNR)/final.def --patched $(ECO2_PNR)/13_patched.def \
+	  --pins $(ECO2_PNR)/13_patched_pins.txt --nets $(ECO2_PNR)/13_patched_nets.txt \
+	  --vias $(ECO2_PNR)/13_patched_vias.txt --out $@.new --reuse $(ECO2_PNR)/13_reuse.txt \
+	  --nets-out $(ECO2_PNR)/13_reuse_nets.txt --record $(ECO2_PNR)/13_reuse_record.txt --above $(ECO2_REUSE_ABOVE)
+	mv $@.new $@
+$(ECO2_PNR)/13_reuse.txt $(ECO2_PNR)/13_reuse_nets.txt: $(ECO2_PNR)/13_reuse.def ;
+
 # Scratch routing of the touched nets
-STAMP_FILES_eco2_route = flow/eco2_route.tcl flow/settings.tcl flow/config.mk $(ECO2_PNR)/13_patched.def \
-  $(ECO2_PNR)/13_patched_nets.txt
+STAMP_FILES_eco2_route = flow/eco2_route.tcl flow/settings.tcl flow/config.mk \
+  $(addprefix $(ECO2_PNR)/13_reuse, .def .txt _nets.txt)
 STAMP_TEXT_eco2_route = $(LAYOUT_VERSION) $(ECO2_THREADS)
-$(STAMPS)/eco2_route.sum: $(ECO2_PNR)/13_patched.def $(ECO2_PNR)/13_patched_nets.txt
+$(STAMPS)/eco2_route.sum: $(addprefix $(ECO2_PNR)/13_reuse, .def .txt _nets.txt)
 
 $(ECO2_PNR)/14_route.def: LAYOUT_THREADS = $(ECO2_THREADS)
 $(ECO2_PNR)/14_route.def: $(STAMPS)/eco2_route.sum
 	rm -f $(ECO2_PNR)/14_route_*.rpt
-	RESULTS_DIR=$(ECO2_PNR) $(LAYOUT) flow/eco2_route.tcl > $(ECO2_PNR)/14_route.log 2>&1 \
+	RESULTS_DIR=$(ECO2_PNR) ECO2_ROUTE_DEF=13_reuse.def ECO2_ROUTE_NETS=13_reuse_nets.txt ECO2_REUSE=13_reuse.txt \
+	  $(LAYOUT) flow/eco2_route.tcl > $(ECO2_PNR)/14_route.log 2>&1 \
 	  || { tail -20 $(ECO2_PNR)/14_route.log; cat $(ECO2_PNR)/14_route_record.txt; exit 1; }
 	cat $(ECO2_PNR)/14_route_record.txt
 
@@ -181,13 +202,13 @@ $(ECO2_PNR)/14_route.def: $(STAMPS)/eco2_route.sum
 # The database is read back and every net outside the touched ones is
 # compared with the 1.1 DEF, together with cells and pins. Any difference
 # stops the build; final_wiring.txt names the nets.
-STAMP_FILES_eco2_splice = scripts/eco2_wiring.py $(ECO2_PNR)/13_patched.def $(ECO2_PNR)/14_route.def
+STAMP_FILES_eco2_splice = scripts/eco2_wiring.py $(ECO2_PNR)/13_reuse.def $(ECO2_PNR)/13_reuse.txt $(ECO2_PNR)/14_route.def
 STAMP_TEXT_eco2_splice = $(ECO2)
 $(STAMPS)/eco2_splice.sum: $(ECO2_PNR)/14_route.def
 
 $(ECO2_PNR)/final.def: $(STAMPS)/eco2_splice.sum
-	python3 scripts/eco2_wiring.py splice --patched $(ECO2_PNR)/13_patched.def --routed $(ECO2_PNR)/14_route.def \
-	  --nets $(ECO2_PNR)/13_patched_nets.txt --out $@
+	python3 scripts/eco2_wiring.py splice --patched $(ECO2_PNR)/13_reuse.def --routed $(ECO2_PNR)/14_route.def \
+	  --nets $(ECO2_PNR)/13_patched_nets.txt --reuse $(ECO2_PNR)/13_reuse.txt --out $@
 
 STAMP_FILES_eco2_finish = flow/eco2_finish.tcl flow/settings.tcl flow/config.mk scripts/eco2_wiring.py \
   $(ECO2_START) $(ECO_PNR)/final.def $(ECO2_PNR)/final.def

@@ -132,6 +132,66 @@ foreach net [$block getNets] {
 }
 puts $record "touched nets: [llength $touched], of them new: $new_nets"
 
+# Where the old pins of each touched net went, with their boxes, so that the
+# old wiring can go to the net that holds most of them
+# OLD rows: old net, pin and its net now; NOW rows: every pin of a touched
+# net after the patch; BOX rows: each shape of those pins, placed
+proc pin_now {pin} {
+  if {[string match "PIN/*" $pin]} {
+    return "-"
+  }
+  set slash [string last "/" $pin]
+  set iterm [[[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]] \
+    findITerm [string range $pin [expr {$slash + 1}] end]]
+  set now [$iterm getNet]
+  return [expr {$now eq "NULL" ? "-" : [$now getName]}]
+}
+proc pin_boxes {file pin} {
+  if {[string match "PIN/*" $pin]} {
+    return
+  }
+  set slash [string last "/" $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $transform apply $rect
+      puts $file "BOX $pin [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+  }
+}
+set pins_file [open [file join $::env(RESULTS_DIR) 13_patched_pins.txt] w]
+set boxed {}
+foreach net $touched {
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {[info exists pins_before($name)]} {
+    foreach pin $pins_before($name) {
+      puts $pins_file "OLD $name $pin [pin_now $pin]"
+    }
+    set pins [concat $pins $pins_before($name)]
+  }
+  foreach pin [net_pins $net] {
+    puts $pins_file "NOW $name $pin"
+  }
+  foreach pin [lsort -unique $pins] {
+    if {[lsearch -exact $boxed $pin] < 0} {
+      pin_boxes $pins_file $pin
+      lappend boxed $pin
+    }
+  }
+}
+close $pins_file
+
+# Vias with their bottom and top routing layers, for the layers that a cut
+# removes
+set vias_file [open [file join $::env(RESULTS_DIR) 13_patched_vias.txt] w]
+foreach via [concat [[[ord::get_db] getTech] getVias] [$block getVias]] {
+  puts $vias_file "[$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+}
+close $vias_file
+
 # Old wiring of the touched nets
 # Every layer up to the highest one that it reached changes, whatever the new
 # wiring uses.

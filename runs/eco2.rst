@@ -111,24 +111,64 @@ Routing
 The router moves neighbouring nets and clock trunks and ignores FIXED
 wiring, so the stage holds every untouched net as special wiring in a
 scratch session read from the DEF, routes only the touched nets, and
-splices their wiring back into the patched DEF (review row M3). From the
-records::
+splices their wiring back into the patched DEF (review row M3).
+
+Two of the touched nets had old wiring above M4, the highest layer that the
+new wiring needs: ``eco1_n052259``, the write clear, and ``eco1_n052372``,
+the read value's bit 0, each with a short hop over M5 and M6. Rerouting
+them would cut the M5, M6, V4 and V5 masks as well, so the stage keeps
+every touched net's old wiring that reaches above M4 (``ECO2_REUSE_ABOVE``)
+and cuts it only at its first-layer vias (``scripts/eco2_wiring.py
+reuse``). The wiring goes to the net that now holds most of its old pins,
+and the V1 vias on the pins that went to another net are removed:
+
+.. table:: Old wiring kept
+
+   ================= ============= =================== ===================== ==================
+   old net           kept for      via cut on          new pin joined        anchor
+   ================= ============= =================== ===================== ==================
+   ``eco1_n052259``  ``eco2_n2``   ``eco1_093026/Y``   ``spare_g26_mux/Y``   ``eco1_099313/B``
+                                   (its driver)
+   ``eco1_n052372``  itself        ``eco1_093136/B``   ``spare_g26_inv0/A``  ``eco1_093135/Y``
+                                   (its old load)
+   ================= ============= =================== ===================== ==================
+
+``eco2_n2`` thus drives the nine loads of the old write clear over the old
+tree, and only its join to the AO22 spare is new. ``eco1_n052372`` keeps
+its old route towards ``eco1_093136/B`` (4.42 um, the M6 hop included) as
+a branch that now ends without a pin, and gains a route to the inverter
+spare. In the scratch session each kept wiring is held as a special net of
+its own, and its net keeps only its new pins and one anchor, the covered
+pin nearest to the new pins, so that the router joins the new pins to the
+kept wiring at the anchor and draws nothing twice. The kept via on the
+anchor is left out of that session, since it would shut the pin to the
+router, and the splice puts it back. The kept vias on the pins set aside
+then touch pins of other nets in that session, and the router reports a
+short and a minimum-area fault on M1 at each; the stage counts those
+apart and routes on only when no other violation remains. The other eight
+touched nets, whose old wiring stayed at or below M4, were rerouted as
+before. From the records::
 
    cells: 452415, unchanged
    touched nets: 10, of them new: 4
+   eco1_n052259: wiring kept for eco2_n2, 52 elements kept, 1 vias cut (eco1_093026/Y),
+     anchor eco1_099313/B, pins covered 9, new pins 1
+   eco1_n052372: wiring kept for eco1_n052372, 23 elements kept, 1 vias cut (eco1_093136/B),
+     anchor eco1_093135/Y, pins covered 1, new pins 1
    held nets: 70737 with 1054502 shapes, touched nets: 10
    top layer M3: 1 router violations, 0 antenna violations, 0 nets without wires
+     (16 more at the kept wiring's vias on set-aside pins)
    top layer M4: 0 router violations, 0 antenna violations, 0 nets without wires
-   highest changed layer: M6 (new wiring up to M4, removed wiring up to M6)
+     (16 more at the kept wiring's vias on set-aside pins)
+   highest changed layer: M4 (new wiring up to M4, removed wiring up to M4)
    untouched nets whose wiring changed: 0
-   wire length of the touched nets: 70.81 um
+   wire length of the touched nets: 75.70 um
 
 The ten touched nets are the four new ones, the five existing nets that
 gained or lost pins, and the tie net of ``spare_g26``. The new wiring
-stays on M2 to M4. Two nets that lost pins (``eco1_n052259`` and
-``eco1_n052372``) had old wiring up to M6, which goes with them, so M5, M6
-and their vias change as well. The ``[frozen]`` table therefore compares
-the layers from V6 up, and sign-off counted ``nets_rerouted`` 10, our count of touched nets.
+stays on M2 to M4, and so does every shape removed. The ``[frozen]``
+table therefore compares every layer from V4 up, and sign-off counted
+``nets_rerouted`` 10, our count of touched nets.
 
 Masks
 -----
@@ -136,16 +176,19 @@ Masks
 ``make eco2-masks`` compares the 1.2 GDS with the 1.1 GDS layer by layer
 (XOR in KLayout) and fails on any layer below M1::
 
-   metal and via layers that differ: 10: 20/0 M2 (148), 21/0 V1 (32), 25/0 V2 (60),
-     30/0 M3 (188), 35/0 V3 (63), 40/0 M4 (105), 45/0 V4 (4), 50/0 M5 (18),
-     55/0 V5 (4), 60/0 M6 (6)
+   metal and via layers that differ: 7: 19/0 M1 (1), 20/0 M2 (121), 21/0 V1 (30),
+     25/0 V2 (49), 30/0 M3 (159), 35/0 V3 (54), 40/0 M4 (82)
    base layers (below M1, outlines, regions) that differ: 0: none
-   mask_diff: PASS, 10 metal and via layers differ, none below M1 (187 s)
+   mask_diff: PASS, 7 metal and via layers differ, none below M1 (221 s)
 
-The numbers in brackets are the shapes of each XOR. M1 itself and
-everything from V6 up are unchanged. The same script fails on the 1.0 and
-1.1 pair, where 1.1 added cells (``mask_diff: FAIL, 9 base layers
-differ``, see Release 1.1 digest, masks and spare cells).
+The numbers in brackets are the shapes of each XOR. Everything from V4 up
+is unchanged. M1 differs in one shape, at 199.908 to 199.926 by 71.224 to
+71.246 um: the M1 enclosure of the new V1 via of ``eco1_n052372`` on the
+output pin of ``eco1_093135`` reaches beyond that pin. Before the old wiring was
+kept, the same patch cut ten masks, M2 to M6 and V1 to V5 (148, 32, 60,
+188, 63, 105, 4, 18, 4 and 6 shapes), with M1 unchanged. The same script
+fails on the 1.0 and 1.1 pair, where 1.1 added cells (``mask_diff: FAIL, 9
+base layers differ``, see Release 1.1 digest, masks and spare cells).
 
 Timing
 ------
@@ -167,18 +210,23 @@ sessions on the extracted 1.2 layout (``make eco2-slack``), against 1.1:
    ===================== ============== ============== ============== ==============
    registers             1.1 setup SS   1.2 setup SS   1.1 hold FF    1.2 hold FF
    ===================== ============== ============== ============== ==============
-   ``dropped_count``     +23.2          -211.1         +68.7          +68.6
-   ``bad_count``         +94.8          -154.4         +54.2          +54.2
-   ``failed_count``      +155.8         -93.2          +50.2          +50.3
-   ``reply_data[0]``     +212.9         +171.0         +45.0          +45.0
+   ``dropped_count``     +23.2          -213.0         +68.7          +68.6
+   ``bad_count``         +94.8          -156.5         +54.2          +54.2
+   ``failed_count``      +155.8         -95.7          +50.2          +50.3
+   ``reply_data[0]``     +212.9         +162.0         +45.0          +45.1
    ===================== ============== ============== ============== ==============
 
 Shift mode has more than 8.5 ns of setup slack on every point, and hold in
 both modes is unchanged within 0.3 ps. The session's worst path of the
-design is the same ``command_rd`` to ``dropped_count[7]`` path at -211.1
-ps; sign-off reads it at -187.8 ps (``slack``, setup, func, SS, 24 of
-40,610 end points missing by 2.227 ns in all). Hold, every other mode and
-corner, and the rest of sign-off pass.
+design is the same ``command_rd`` to ``dropped_count[7]`` path at -213.0
+ps; sign-off reads it at -189.0 ps (``slack``, setup, func, SS, 24 of
+40,610 end points missing by 2.252 ns in all). Hold, every other mode and
+corner, and the rest of sign-off pass. With every touched net rerouted
+instead of keeping the old wiring above M4, the same patch gave -211.1 ps
+in our session (-187.8 ps in sign-off): ``eco2_n2`` now reaches the nine
+loads over the old tree, which was drawn from the AND3 driver and not from
+the AO22 spare, and ``eco1_n052372`` carries its old route as a branch
+without a pin, which costs the ID bit 9.0 ps of its 171.0.
 
 Three patches were tried, each on the same spares and all by
 ``scripts/eco2_patch.py``:
@@ -189,7 +237,9 @@ Three patches were tried, each on the same spares and all by
    patch                                          spares worst setup, SS   timed on
    ============================================== ====== ================= ============
    two literals by the cover alone, no timing     4      -267.5 ps         1.1 wires
-   two literals chosen by arrival (the default)   4      -211.1 ps         extracted
+   two literals chosen by arrival (the default),  4      -211.1 ps         extracted
+   every touched net rerouted
+   the default, old wiring above M4 kept          4      -213.0 ps         extracted
    four literals chosen by arrival, the signal    20     -407.5 ps         extracted
    moved onto the side inputs of the two slowest
    adder bits
@@ -424,6 +474,23 @@ What failed on the way
   ``readback`` at seeds 2 to 7 pass in Verilator without the probes, and
   the 1.1 host still fails ``readback``, ``resets`` and ``backpressure``.
 
+* Keeping the old wiring above M4 took three tries. Handed to the router as
+  the nets' own wiring, it was torn up and drawn anew: of the 52 kept
+  elements of ``eco2_n2`` 43 were replaced, and every one of the 22 of
+  ``eco1_n052372``, the M6 hops included. Held as special nets, with each
+  net's covered pins set aside and one anchor left, the kept via on the
+  anchor shut the pin to the router, and where every touched net's wiring
+  was kept, one anchor (``eco1_093138/B1``, an OA331 input) had no access
+  point left at all and no top layer routed. The stage now leaves the
+  anchor's via out of the scratch session and keeps only wiring that
+  reaches above M4. The cut first tested the vias against each pin's
+  bounding box, which put the tie net's vias on the overlapping inputs of
+  the AOI21 spare on the wrong pins, and the step stopped (``no first-layer
+  via to cut on spare_g26_aoi/A1 spare_g26_aoi/A2``); it now tests against
+  the pin's placed shapes. With one pin's shapes left out of its input, the
+  step fails as it should (``no first-layer via to cut on
+  eco1_093026/Y``).
+
 What was not run
 ----------------
 
@@ -431,5 +498,6 @@ What was not run
 * A patch built from a new decode of the read went only as far as a routed
   trial (-353.8 ps, above). A decode ahead of the head multiplexer was not
   built.
-* A cut of the two old nets' wiring that keeps their M5 and M6 shapes, which
-  would spare those masks.
+* A patch that keeps the old wiring of every touched net, also where it
+  stays at or below M4 (see What failed on the way): those layers are cut
+  again for the new wiring in any case.

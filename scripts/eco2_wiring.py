@@ -137,6 +137,10 @@ def splice(args):
     touched = read_touched(args.nets)
     patched, patched_sections = read_sections(args.patched)
     routed, routed_sections = read_sections(args.routed)
+    owners = set()
+    if args.reuse:
+        with open(args.reuse) as handle:
+            owners = {plain(line.split()[0]) for line in handle if line.strip()}
 
     routed_nets = {}
     for name, first, last in statements(routed, "NETS", routed_sections):
@@ -150,18 +154,34 @@ def splice(args):
         if plain(name) not in touched:
             continue
         head, wiring = split_statement("\n".join(patched[first:last + 1]))
-        if wiring:
+        if wiring and plain(name) not in owners:
             raise SystemExit(f"eco2 wiring: touched net {name} still has wiring in {args.patched}")
         if plain(name) not in routed_nets:
             raise SystemExit(f"eco2 wiring: touched net {name} is not in {args.routed}")
         routed_head, routed_wiring = routed_nets[plain(name)]
-        if routed_head != head:
+        pins = set(re.findall(r"\(\s*\S+\s+\S+\s*\)", head))
+        routed_pins = set(re.findall(r"\(\s*\S+\s+\S+\s*\)", routed_head))
+        if plain(name) in owners:
+            # The owner of kept wiring was routed with part of its pins
+            if not routed_pins <= pins:
+                raise SystemExit(f"eco2 wiring: net {name} has other pins in {args.routed}")
+        elif routed_head != head:
             raise SystemExit(f"eco2 wiring: net {name} has other pins in {args.routed}")
         text = "\n".join(patched[first:last + 1]).rstrip()
         text = text[:-1].rstrip()
-        if routed_wiring:
+        if routed_wiring and not wiring:
             text += "\n      " + routed_wiring.strip()
             used_text.append(routed_wiring)
+        elif routed_wiring:
+            kept = wiring_elements(wiring)
+            added = []
+            for (status, element), count in wiring_elements(routed_wiring).items():
+                if status != "ROUTED":
+                    raise SystemExit(f"eco2 wiring: net {name} has {status} wiring in {args.routed}")
+                added += [element] * max(0, count - kept.get((status, element), 0))
+            if added:
+                text += "\n      NEW " + "\n      NEW ".join(added)
+            used_text.append(" ".join(added))
         output[first:last + 1] = (text + " ;").split("\n")
         spliced.add(plain(name))
     missing = touched - spliced
@@ -185,6 +205,201 @@ def splice(args):
     with open(args.out, "w") as handle:
         handle.write("\n".join(output))
     print(f"eco2 wiring: {len(spliced)} nets spliced into {args.out}, {len(added)} vias added")
+
+
+def net_wiring(lines, sections, name):
+    """Wiring elements of one net in file order, each as (status, text)."""
+    for net, first, last in statements(lines, "NETS", sections):
+        if plain(net) != name:
+            continue
+        _, wiring = split_statement("\n".join(lines[first:last + 1]))
+        elements = []
+        status = ""
+        current = []
+        for token in wiring.split():
+            if token in ("+", "NEW"):
+                if current:
+                    elements.append((status, " ".join(current)))
+                current = []
+                continue
+            if token in WIRE_STATUS and not current:
+                status = token
+                continue
+            current.append(token)
+        if current:
+            elements.append((status, " ".join(current)))
+        return elements
+    raise SystemExit(f"eco2 wiring: net {name} not found")
+
+
+def net_pins(lines, sections, name):
+    for net, first, last in statements(lines, "NETS", sections):
+        if plain(net) == name:
+            head, _ = split_statement("\n".join(lines[first:last + 1]))
+            return [f"{plain(inst)}/{pin}" if inst != "PIN" else f"PIN/{pin}"
+                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    raise SystemExit(f"eco2 wiring: net {name} not found")
+
+
+VIA_ELEMENT = re.compile(r"^(\S+) \( (-?\d+) (-?\d+) \) (\S+)$")
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def element_top(element, via_tops):
+    """Highest routing layer that one wiring element draws on."""
+    tokens = element.split()
+    layer = tokens[0]
+    top = layer
+    match = VIA_ELEMENT.match(element)
+    names = [match.group(4)] if match else [token for token in tokens if token in via_tops]
+    for name in names:
+        if name not in via_tops:
+            raise SystemExit(f"eco2 wiring: unknown via {name} in {element}")
+        top = max(top, via_tops[name], key=LAYER_ORDER.index)
+    return top
+
+
+def reuse(args):
+    """Old wiring of the touched nets, kept for the net that now holds most
+    of its pins. Only the first-layer vias on pins that went to another net
+    are cut; the rest keeps its shapes, so that its layers need no new mask."""
+    start, start_sections = read_sections(args.start)
+    patched, patched_sections = read_sections(args.patched)
+    via_tops = {}
+    with open(args.vias) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3:
+                via_tops[words[0]] = words[2]
+    old_pins = {}
+    now_pins = {}
+    boxes = {}
+    shapes = {}
+    with open(args.pins) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "OLD" and len(words) == 4:
+                old_pins.setdefault(words[1], []).append((words[2], words[3]))
+            elif words[0] == "NOW" and len(words) == 3:
+                now_pins.setdefault(words[1], []).append((words[2], words[1]))
+            elif words[0] == "BOX" and len(words) == 7:
+                rect = tuple(int(word) for word in words[3:7])
+                shapes.setdefault(words[1], []).append((words[2], rect))
+            else:
+                raise SystemExit(f"eco2 wiring: unparsed pin line: {line.strip()}")
+    for pin, items in shapes.items():
+        boxes[pin] = (min(r[0] for _, r in items), min(r[1] for _, r in items),
+                      max(r[2] for _, r in items), max(r[3] for _, r in items))
+    touched_rows = []
+    with open(args.nets) as handle:
+        for line in handle:
+            if line.strip():
+                touched_rows.append(line.split())
+    touched = [row[0] for row in touched_rows]
+
+    old_top = {row[0]: row[3] for row in touched_rows}
+    owners = {}
+    plan = []
+    for old in touched:
+        if old not in old_pins:
+            continue
+        if old_top[old] == "-" or LAYER_ORDER.index(old_top[old]) <= LAYER_ORDER.index(args.above):
+            plan.append((old, None, f"its old wiring stays at or below {args.above}"))
+            continue
+        pins = old_pins[old]
+        if any(pin.startswith("PIN/") for pin, _ in pins):
+            plan.append((old, None, "has a block pin"))
+            continue
+        counts = Counter(now for _, now in pins if now != "-")
+        best = max(counts.values())
+        candidates = sorted(net for net, count in counts.items() if count == best)
+        owner = old if old in candidates else candidates[0]
+        if owner in owners:
+            owner = old
+        if owner in owners:
+            plan.append((old, None, f"its net {owner} already takes other wiring"))
+            continue
+        owners[owner] = old
+        plan.append((old, owner, ""))
+
+    reused = {}
+    records = []
+    removed_top = {}
+    for old, owner, reason in plan:
+        if owner is None:
+            records.append(f"{old}: rerouted, {reason}")
+            continue
+        elements = net_wiring(start, start_sections, old)
+        if any(status != "ROUTED" for status, _ in elements):
+            raise SystemExit(f"eco2 wiring: net {old} has wiring other than ROUTED")
+        lost = [pin for pin, now in old_pins[old] if now != owner]
+        kept, cut = [], []
+        for status, element in elements:
+            match = VIA_ELEMENT.match(element)
+            hits = []
+            if match and match.group(1) == "M1":
+                x, y = int(match.group(2)), int(match.group(3))
+                hits = [pin for pin, _ in old_pins[old]
+                        if any(layer == "M1" and r[0] <= x <= r[2] and r[1] <= y <= r[3]
+                               for layer, r in shapes.get(pin, []))]
+            if len(hits) > 1:
+                raise SystemExit(f"eco2 wiring: net {old}: via {element} lies on {' '.join(hits)}")
+            if hits and hits[0] in lost:
+                cut.append((element, hits[0]))
+            else:
+                kept.append(element)
+        cut_pins = {pin for _, pin in cut}
+        uncut = [pin for pin in lost if pin not in cut_pins]
+        if uncut:
+            raise SystemExit(f"eco2 wiring: net {old}: no first-layer via to cut on {' '.join(uncut)}")
+        covered = sorted(pin for pin, now in old_pins[old] if now == owner)
+        new_pins = [pin for pin, _ in now_pins.get(owner, []) if pin not in covered]
+        anchor = "-"
+        if new_pins and covered:
+            def centre(pin):
+                x1, y1, x2, y2 = boxes[pin]
+                return (x1 + x2) / 2, (y1 + y2) / 2
+            cx = sum(centre(pin)[0] for pin in new_pins) / len(new_pins)
+            cy = sum(centre(pin)[1] for pin in new_pins) / len(new_pins)
+            anchor = min(covered, key=lambda pin: (abs(centre(pin)[0] - cx) + abs(centre(pin)[1] - cy), pin))
+        reused[owner] = kept
+        removed_top[old] = max((element_top(element, via_tops) for element, _ in cut),
+                               key=LAYER_ORDER.index, default="-")
+        records.append(f"{old}: wiring kept for {owner}, {len(kept)} elements kept, {len(cut)} vias cut"
+                       f" ({' '.join(pin for _, pin in cut) or 'none'}), anchor {anchor},"
+                       f" pins covered {len(covered)}, new pins {len(new_pins)}")
+        plan_line = f"{owner} {old} {anchor} {','.join(covered) if covered else '-'}"
+        records.append("  reuse " + plan_line)
+
+    # The patched DEF with the kept wiring on its owners
+    output = list(patched)
+    for name, first, last in reversed(statements(patched, "NETS", patched_sections)):
+        if plain(name) not in reused:
+            continue
+        head, wiring = split_statement("\n".join(patched[first:last + 1]))
+        if wiring:
+            raise SystemExit(f"eco2 wiring: touched net {name} still has wiring in {args.patched}")
+        text = "\n".join(patched[first:last + 1]).rstrip()[:-1].rstrip()
+        kept = reused[plain(name)]
+        if kept:
+            text += "\n      + ROUTED " + "\n      NEW ".join(kept)
+        output[first:last + 1] = (text + " ;").split("\n")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(output))
+    with open(args.reuse, "w") as handle:
+        for line in records:
+            if line.startswith("  reuse "):
+                handle.write(line[len("  reuse "):] + "\n")
+    with open(args.nets_out, "w") as handle:
+        for row in touched_rows:
+            if row[0] in removed_top:
+                row = row[:3] + [removed_top[row[0]]]
+            handle.write(" ".join(row) + "\n")
+    with open(args.record, "w") as handle:
+        handle.write("\n".join(records) + "\n")
+    print("\n".join(record for record in records if not record.startswith("  ")))
 
 
 def compare(args):
@@ -251,10 +466,23 @@ splice_parser.add_argument("--patched", required=True)
 splice_parser.add_argument("--routed", required=True)
 splice_parser.add_argument("--nets", required=True)
 splice_parser.add_argument("--out", required=True)
+splice_parser.add_argument("--reuse", help="owners of kept old wiring, from the reuse step")
+reuse_parser = commands.add_parser("reuse", help="old wiring of the touched nets kept, with cuts")
+reuse_parser.add_argument("--start", required=True)
+reuse_parser.add_argument("--patched", required=True)
+reuse_parser.add_argument("--pins", required=True)
+reuse_parser.add_argument("--nets", required=True)
+reuse_parser.add_argument("--vias", required=True)
+reuse_parser.add_argument("--out", required=True)
+reuse_parser.add_argument("--reuse", required=True)
+reuse_parser.add_argument("--nets-out", required=True)
+reuse_parser.add_argument("--record", required=True)
+reuse_parser.add_argument("--above", required=True,
+                          help="keep only old wiring that reaches above this layer; the rest is rerouted")
 compare_parser = commands.add_parser("compare", help="every other net's wiring against the start")
 compare_parser.add_argument("--start", required=True)
 compare_parser.add_argument("--final", required=True)
 compare_parser.add_argument("--nets", required=True)
 compare_parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
-{"splice": splice, "compare": compare}[arguments.command](arguments)
+{"splice": splice, "reuse": reuse, "compare": compare}[arguments.command](arguments)
