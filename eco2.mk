@@ -255,10 +255,11 @@ ECO2_SLACK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_COR
 .PHONY: eco2-own-checks eco2-slack eco2-views
 
 # The 1.2 views, from its final layout, with the spare list marking the
-# spares it used
-eco2-views: $(ECO2_DIR)/pnr/spares.txt
+# spares it used and the list of masks to cut again
+eco2-views: $(ECO2_DIR)/pnr/spares.txt $(ECO2_DIR)/masks.txt
 	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO2_DIR)/views VIEW_SOURCE=$(ECO2_DIR)/pnr \
 	  VIEW_GDS=$(ECO2_GDS) VIEW_SPARES=$(ECO2_DIR)/pnr/spares.txt VIEW_STAMP=$(ECO2)_views
+	cp $(ECO2_DIR)/masks.txt $(ECO2_DIR)/views/$(TOP).masks.txt
 
 eco2-own-checks: eco2-source
 	status=0; \
