@@ -312,12 +312,14 @@ database, each held in the same way before its work began. Each row names the te
      - Every untouched net is held as special wiring in a scratch session
        read from the DEF, only the touched nets are routed, on the lowest
        top layer that routes clean, and their wiring is spliced into the
-       patched DEF. Every untouched net is compared with 1.1, the
-       ``[frozen]`` table compares the layers above the highest changed
-       one, and the GDS is compared with 1.1 layer by layer.
+       patched DEF. Old wiring of a touched net that reaches above M4 is
+       kept, cut at its first-layer vias only, so that its upper layers
+       keep their masks. Every untouched net is compared with 1.1, the
+       ``[frozen]`` table compares every layer from V4 up, and the GDS is
+       compared with 1.1 layer by layer.
      - Run record ECO 2 (0 untouched nets changed, new wiring up to M4,
-       masks M2 to M6); ``make eco2-masks``; ``frozen`` in the sign-off run
-       of the 1.2 layout.
+       two kept wirings, masks M1 to M4 and V1 to V3); ``make
+       eco2-masks``; ``frozen`` in the sign-off run of the 1.2 layout.
    * - M4
      - 1.1 was signed off on a working build, and its ECO stage depends on
        its thread count, so the 1.1 that 1.2 starts from may differ from

@@ -343,7 +343,11 @@ the commit.
 The models leave out every path inside the block, the Gray pointer and
 reset crossings among them, clock uncertainty and the 5% on-chip
 variation, which the top applies as for any other cell. They hold no
-power data. Shift mode has no model, and ``scan_en`` and the unread
+power data. Inside the block, hold at FF is signed off with +6.6 ps (1.0)
+and +7.5 ps (1.1); a top that times the block flat, with its own clock
+arrival and the neighbours' coupling, may read those paths a few ps
+worse than the block alone does. The block has not been timed flat in a
+top. Shift mode has no model, and ``scan_en`` and the unread
 ``cmd_data[27:24]`` have no arcs.
 
 Building the views
@@ -491,18 +495,24 @@ the routed 1.1 database:
 4. The spares' inputs are taken off the tie net and connected, and the
    moved load pins are reconnected. No cell is added, removed, moved or
    resized, and the stage fails if one is.
-5. Only the touched nets lose their wiring. They are routed in a scratch
-   session read from the DEF, with every other net held as special
-   wiring, on the lowest top layer that routes clean, and spliced back
-   into the patched DEF. Every untouched net is compared with the start.
+5. A touched net whose old wiring reaches above M4 keeps it, for the net
+   that now holds most of its old pins, and the wiring is cut only at its
+   first-layer vias on the pins that went elsewhere. The other touched nets
+   lose their wiring. The new connections are routed in a scratch session
+   read from the DEF, with every other net held as special wiring, on the
+   lowest top layer that routes clean; kept wiring is held there too, and
+   the router joins the new pins to it at one of the pins that it reaches.
+   The routed wiring is spliced back into the patched DEF, and every
+   untouched net is compared with the start.
 6. The result is extracted and timed at SS and FF in both modes, the GDS
    is compared with the start layer by layer (the masks to cut), and the
    change is signed off with its own configuration, whose ``[frozen]``
    table keeps the base layers and the layers above the highest one that
    changed.
 
-For 1.2 this took four spares of ``spare_g26``, ten nets and the masks M2
-to M6 and V1 to V5, and passed every check but setup timing: the change
+For 1.2 this took four spares of ``spare_g26``, ten nets, two kept
+wirings with one via cut each, and the masks M1 to M4 and V1 to V3, and
+passed every check but setup timing: the change
 sits on the block's tightest path, and no patch from the spares met it
 (run record ECO 2). A change that touches the clear of the error counters
 cannot be made in metal on this layout.
@@ -513,10 +523,11 @@ Release 1.2 (not released)
 The 1.2 candidate keeps the pin map, the abstract's pins and obstructions
 (equal to 1.1's up to the order of the pins in the file) and every port
 arc of the Liberty models. Its models differ from 1.1's only in the
-minimum period of ``core_clk`` (1,211.1 ps at SS against 976.8 ps), the
+minimum period of ``core_clk`` (1,213.0 ps at SS against 976.8 ps), the
 internal path that misses. ``make eco2-views`` writes its views into
-``build/eco2/views``, and ``foxglove_brp.spares.txt`` there has a sixth
-column, ``used``, which marks the four cells that 1.2 took (``spare_g26``
+``build/eco2/views``, among them ``foxglove_brp.masks.txt``, the layers
+that differ from 1.1 with the shapes of each. ``foxglove_brp.spares.txt``
+there has a sixth column, ``used``, which marks the four cells that 1.2 took (``spare_g26``
 ``mux``, ``aoi``, ``inv0`` and ``inv1``; its tie cell now serves the six
 gates left). After 1.2 these groups with free gates are nearest the host
 unit's centroid at (204.5, 44.0) um:

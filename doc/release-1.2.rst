@@ -7,7 +7,7 @@ three counters in the cycle in which the reply register takes their value,
 a write to ERRORS still clears them, and ID (0x00) reads 0x46420003. The
 interface specification (Registers, and Meeting on one resource) gives the
 behaviour. The change was built, routed and checked, but it misses setup
-timing by 187.8 ps in sign-off, and a metal-only change may not add cells
+timing by 189.0 ps in sign-off, and a metal-only change may not add cells
 to mend it. 1.2 is therefore not released, and 1.1 stays the release for
 chip integration. This note records what the candidate is and what it
 would take again.
@@ -26,12 +26,14 @@ filled 1.1 database a script made by make:
 - rewired four spare gates of group ``spare_g26`` (an AO22, an AOI21 and
   two inverters) to nets that the 1.1 layout already has, and moved ten
   load pins onto their outputs;
-- routed the ten touched nets on M2 to M4 with every other net held, and
-  left every cell, filler included, where it was.
+- kept the old wiring of the two touched nets that reached above M4, cut
+  only at one first-layer via each, routed the new connections of the ten
+  touched nets on M2 to M4 with every other net held, and left every cell,
+  filler included, where it was.
 
 Sign-off's equivalence check proves the result against the 1.2 synthesis,
 and its ``[frozen]`` check passes with the base layers and every layer
-from V6 up unchanged. The run record ECO 2 (``runs/eco2.rst``) gives the
+from V4 up unchanged. The run record ECO 2 (``runs/eco2.rst``) gives the
 patch, the spares, the nets and the timing.
 
 Masks
@@ -43,15 +45,17 @@ layer's XOR:
 
 .. table:: Masks cut again
 
-   ====== ===== ====== ===== ====== ===== ====== ===== ====== =====
-   M2     V1    V2     M3    V3     M4    V4     M5    V5     M6
-   ====== ===== ====== ===== ====== ===== ====== ===== ====== =====
-   148    32    60     188   63     105   4      18    4      6
-   ====== ===== ====== ===== ====== ===== ====== ===== ====== =====
+   ====== ===== ====== ===== ====== ===== ======
+   M1     M2    V1     V2    M3     V3    M4
+   ====== ===== ====== ===== ====== ===== ======
+   1      121   30     49    159    54    82
+   ====== ===== ====== ===== ====== ===== ======
 
-Every layer below M1, M1 itself and every layer from V6 up are unchanged.
-M5, M6, V4 and V5 change only because two rewired nets lose old wiring
-there; the new wiring stays on M4 and below.
+Every layer below M1 and every layer from V4 up are unchanged. M1 differs
+in one shape, the M1 enclosure of a new V1 via that reaches beyond the
+pin under it. Two rewired nets had old wiring over M5 and M6; it is kept,
+so those masks and V4 and V5 stay, where rerouting those nets would have
+cut ten masks (M2 to M6, V1 to V5).
 
 What chip integration would take again
 --------------------------------------
@@ -62,23 +66,23 @@ read-back checks as 1.1's. Compared with the 1.1 views
 (``scripts/compare_views.py``), the abstract holds the same pins and
 obstructions (only the order of the pins in the file differs), and the
 Liberty models keep every port arc of 1.1's. They differ only in the
-minimum period of ``core_clk`` (1,211.1 ps at SS against 976.8 ps, 835.0
-against 707.9 ps at TT, 629.8 against 603.7 ps at FF), which is the
+minimum period of ``core_clk`` (1,213.0 ps at SS against 976.8 ps, 836.3
+against 707.9 ps at TT, 631.0 against 603.7 ps at FF), which is the
 internal path that misses. The chip would take again the GDS, the
-database and DEF, both netlists, the SPEF and the renewed spare list
-(``foxglove_brp.spares.txt``, four cells of ``spare_g26`` marked used).
+database and DEF, both netlists, the SPEF, the renewed spare list
+(``foxglove_brp.spares.txt``, four cells of ``spare_g26`` marked used) and
+the list of masks to cut again (``foxglove_brp.masks.txt``, the layer
+comparison above).
 
 Figures and verdict
 -------------------
 
 The figures are those of ``make signoff SIGNOFF_ARGS=--record`` from a
-clean clone of commit 1e0c158 (run record ECO 2 and
-``runs/excerpts/signoff_eco2_1e0c158.txt``), which a clean run at 2c65bc0
-repeated with the same layouts and verdicts
-(``runs/excerpts/signoff_eco2_2c65bc0.txt``). On the 1.2 configuration every
+clean clone of commit e1447d9 (run record ECO 2 and
+``runs/excerpts/signoff_eco2_e1447d9.txt``). On the 1.2 configuration every
 sign-off check passed except ``slack``: setup at SS in func mode is
--187.8 ps, hold +7.5 ps. The verdict is SIGNOFF OPEN with that miss in
-``signoff/pending``. The static drop (2.05%), wire length (250,038 um),
+-189.0 ps, hold +7.5 ps. The verdict is SIGNOFF OPEN with that miss in
+``signoff/pending``. The static drop (2.05%), wire length (250,043 um),
 power (133.92 mW), clock insertion and skew, and the Gray bus figures are
 those of 1.1 within rounding.
 
@@ -100,7 +104,7 @@ builds 1.2 on it, and runs sign-off, own checks and views of all three.
 Open items
 ----------
 
-- Setup at SS in func mode misses by 187.8 ps in sign-off (-211.1 ps in
+- Setup at SS in func mode misses by 189.0 ps in sign-off (-213.0 ps in
   our session) on the ``dropped_count`` path, 24 end points in all
   (``signoff/pending``). No patch from the spares meets it; three were
   tried. A read clear rebuilt from the earliest nets of 1.1 would need at
@@ -109,8 +113,10 @@ Open items
   such a patch, 25 spares in four groups, missed by 353.8 ps and rerouted
   wiring up to M7 (``make eco2-tree-trial``).
 - ``signoff run --release`` was not run on 1.2, since the slack fails.
-- The two rewired nets lose their M5 and M6 wiring; a cut that keeps it
-  would leave those masks alone.
+- ``eco1_n052372`` keeps its old 4.42 um route towards the load that it
+  lost as a branch without a pin (it costs the ID bit 9 ps of its
+  +171 ps), and the nine loads of the old write clear are reached over a
+  tree drawn for their old driver: the price of keeping M5, M6, V4 and V5.
 - The coincidence probes of the bench run on RTL only, in the four-state
   simulator, by ``make eco2-probes`` (also in CI), because sign-off's
   bench may not reach inside the design.

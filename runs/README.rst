@@ -45,6 +45,11 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-24   1f5cb2a ECO 2, tree trial    -353.8    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
    2026-12-24   2c65bc0 clean, 1.0 and 1.1   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
    2026-12-24   2c65bc0 clean, 1.2           -187.8    -2,227    +7.5      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, all kept      no route  n/r       n/r       n/r      n/r   11,398       ``eco2.rst``
+   2026-12-25   e1447d9 ECO 2, kept above M4 -213.0    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   e1447d9 ECO 2, sign-off      -189.0    -2,252    +7.5      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   e1447d9 clean, 1.0 and 1.1   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
+   2026-12-25   e1447d9 clean, 1.2           -189.0    -2,252    +7.5      n/r      0     11,398       ``eco2.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

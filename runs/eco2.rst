@@ -11,7 +11,9 @@ Setup timing did not: the read clear reaches the ripple adder of
 ``dropped_count`` too late, and no patch from the spares meets it. As the
 plan asks, we stopped there and did not fall back to new cells, so 1.2 is
 not released. The figures below come from the layout built at commit
-1e0c158 and from the sign-off run of that build.
+e1447d9, with the old wiring above M4 kept, and from the clean sign-off
+run of that commit; where a figure comes from an earlier layout, the text
+says so.
 
 Start
 -----
@@ -345,8 +347,8 @@ trial::
    worst setup of the design, func slow: -353.8 ps, u_host.command_rd$_DFF_P_/QN
      to u_host.bad_count[7]$_DFFE_PP_/D
 
-That is 142.7 ps worse than the default patch in the same timing session
-(-211.1 ps). On the path to ``dropped_count[7]`` the clear crosses between
+That is 142.7 ps worse than the default patch, as routed then with every
+touched net rerouted, in the same timing session (-211.1 ps). On the path to ``dropped_count[7]`` the clear crosses between
 ``spare_g36`` and ``spare_g26`` five times, the last from the tap in
 ``spare_g36`` to the adder, and each spare on it drives 5 to 14 fF of wire
 and pins, which takes it 75 to 135 ps where the estimate allows 30. The
@@ -362,27 +364,34 @@ keeps their upper layers.
 Sign-off of the 1.2 layout
 --------------------------
 
-``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 1e0c158
-built 1.0, 1.1 and 1.2 and signed off all three. 1.0 and 1.1 gave SIGNOFF
-PASS (27 and 28 passed) with every own check and the views passing, and
-the 1.1 layout matched its digest before 1.2 began. On the 1.2
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit e1447d9
+(empty build folder, 101.9 min) built 1.0, 1.1 and 1.2 and signed off all
+three. 1.0 and 1.1 gave SIGNOFF PASS (27 and 28 passed) with every own
+check and the views passing, their final DEF files byte for byte those of
+the earlier runs, and the 1.1 layout matched its digest before 1.2 began.
+The 1.2 final DEF was byte for byte that of the working build. On the 1.2
 configuration every check passed but ``slack`` (excerpt in
-``runs/excerpts/signoff_eco2_1e0c158.txt``)::
+``runs/excerpts/signoff_eco2_e1447d9.txt``)::
 
    PASS  equiv        6 of 6 items passed
    PASS  bench        19 of 19 items passed
-   PASS  frozen       14 of 14 items passed
+   PASS  frozen       18 of 18 items passed
    OPEN  slack        35 of 36 items passed
-         fail setup/func/SS: -0.18782 ns (at least 0), u_host.command_rd$_DFF_P_/QN
-         to u_host.dropped_count[7]$_DFF_P_/D; 24 of 40610 endpoints miss, by 2.227 ns in all
+         fail setup/func/SS: -0.18897 ns (at least 0), u_host.command_rd$_DFF_P_/QN
+         to u_host.dropped_count[7]$_DFF_P_/D; 24 of 40610 endpoints miss, by 2.252 ns in all
    PASS  lvs          7 of 7 items passed
    PASS  drc, routing, ir, gatesim, mutants, coverage, crossings, power, rtl
+
+The clean runs at 1e0c158 and 2c65bc0, on the layout with every touched
+net rerouted, gave the same verdicts with -187.8 ps, 2.227 ns in all, and
+``frozen`` 14 of 14 on the layers from V6 up
+(``runs/excerpts/signoff_eco2_2c65bc0.txt``).
 
 With the row in ``signoff/pending`` the verdict is SIGNOFF OPEN. Of the own
 checks, the clock, Gray, SLVT, floorplan, scan shift, reset, mask and probe
 checks pass on the 1.2 layout; the end-point slack (``make eco2-slack``)
 and the comparison of the views with 1.1's (``make eco2-view-compare``,
-the minimum period of ``core_clk`` at SS rises from 976.8 to 1,211.1 ps)
+the minimum period of ``core_clk`` at SS rises from 976.8 to 1,213.0 ps)
 fail on the same path and stand in ``signoff/pending`` too.
 
 Before and after
@@ -396,11 +405,11 @@ checks on each final layout:
    ====================================== ================ ================
    figure                                 1.1              1.2
    ====================================== ================ ================
-   setup slack, worst (func, SS)          +33.7 ps         -187.8 ps
-   setup slack, ``dropped_count[7]``      +42.1 ps         -187.8 ps
+   setup slack, worst (func, SS)          +33.7 ps         -189.0 ps
+   setup slack, ``dropped_count[7]``      +42.1 ps         -189.0 ps
    hold slack, worst (FF)                 +7.5 ps          +7.5 ps
    static IR drop                         2.05%            2.05%
-   wire length                            249,995 um       250,038 um
+   wire length                            249,995 um       250,043 um
    placed cells, cell area                66,516, 11,398   66,516, 11,398
    power (sign-off workload)              133.92 mW        133.92 mW
    core_clk insertion and skew, SS        196.1, 27.5 ps   196.1, 27.5 ps

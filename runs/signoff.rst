@@ -122,3 +122,13 @@ four-state simulator, took 103.7 min. The final DEF files of 1.0, 1.1 and
 passed and the setup miss pending), and ``runs/signoff.csv`` came out
 unchanged. Excerpts are in ``runs/excerpts/signoff_2c65bc0.txt`` and
 ``signoff_eco2_2c65bc0.txt``.
+
+The same command from a clean clone of commit e1447d9, after the 1.2 bench
+took its aims for seeds 1 to 7 and the 1.2 layout kept the old wiring
+above M4, took 101.9 min. The final DEF files of 1.0 and 1.1 were again
+byte for byte those above (MD5 0f9e347d... and 83d473ed...), and the 1.2
+one (MD5 8b7d6416...) that of the working build. 1.0 and 1.1 gave SIGNOFF
+PASS with 27 and 28 passed, 1.2 SIGNOFF OPEN with 27 passed and the setup
+miss pending (-189.0 ps). Of ``runs/signoff.csv`` only the 1.2 setup slack
+and wire length changed. Excerpts are in
+``runs/excerpts/signoff_e1447d9.txt`` and ``signoff_eco2_e1447d9.txt``.

@@ -105,8 +105,12 @@ PASS** on both (1.0: 27 passed, 1.1: 28 passed) with every own
 check and the views passing. It renewed `runs/signoff.csv`. The same run
 from a clean clone of commit 2c65bc0, after the 1.2 bench change below,
 gave the same DEF files for all three releases and the same verdicts and
-figures (`runs/excerpts/signoff_2c65bc0.txt`), and left
-`runs/signoff.csv` unchanged.
+figures (`runs/excerpts/signoff_2c65bc0.txt`). The run from a clean clone
+of commit e1447d9 (101.9 min), after the 1.2 bench and layout changes
+below, again gave the 1.0 and 1.1 DEF files byte for byte, **SIGNOFF
+PASS** on both with 27 and 28 passed, and every own check and the views
+passing (`runs/excerpts/signoff_e1447d9.txt`); of `runs/signoff.csv` it
+changed only the 1.2 rows.
 
 | figure | limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -134,41 +138,44 @@ Release 1.2 was to clear ERRORS by the read that takes its value into the
 reply register, keep the write clear, and read ID as 0x46420003, in metal
 only: four spare gates of group `spare_g26` rewired, ten load pins moved,
 ten nets routed on M2 to M4 with every other net held, and no cell added,
-removed, moved or resized. The masks that differ from 1.1 are M2 to M6 and
-V1 to V5; no base layer differs. Sign-off proves the patch equal to the
-1.2 synthesis and passes `frozen` with the base layers and the layers from
-V6 up kept. Setup does not close: the read clear reaches the ripple adder
-of `dropped_count` after the write clear, which had only +42.1 ps in 1.1,
-and sign-off reads -187.8 ps (24 end points, func, SS). Three patches from
-the spares were tried and a fourth was routed as a trial, none meets it,
-and a metal-only change adds no cells, so 1.2 stops there. The miss stands in `signoff/pending`, and the
-run record is [runs/eco2.rst](runs/eco2.rst).
+removed, moved or resized. The two nets whose old wiring reached above M4
+keep it, cut only at a first-layer via each, so the masks that differ from
+1.1 are M1 to M4 and V1 to V3; no base layer differs. Sign-off proves the
+patch equal to the 1.2 synthesis and passes `frozen` with the base layers
+and every layer from V4 up kept. Setup does not close: the read clear
+reaches the ripple adder of `dropped_count` after the write clear, which
+had only +42.1 ps in 1.1, and sign-off reads -189.0 ps (24 end points,
+func, SS). Three patches from the spares were tried and a fourth was
+routed as a trial, none meets it, and a metal-only change adds no cells,
+so 1.2 stops there. The miss stands in `signoff/pending`, and the run
+record is [runs/eco2.rst](runs/eco2.rst).
 
 | figure | limit | 1.1 | 1.2 |
 |---|---|---|---|
 | equivalence with the 1.2 synthesis | proved | | pass |
-| frozen: ports, pins, outline, base layers, clock tree, layers V6 up | unchanged | | pass |
-| setup slack, worst (func, SS) | 0 | +33.7 ps | **-187.8 ps** |
-| setup slack of `dropped_count[7]` (func, SS) | 0 | +42.1 ps | -187.8 ps |
+| frozen: ports, pins, outline, base layers, clock tree, layers V4 up | unchanged | | pass |
+| setup slack, worst (func, SS) | 0 | +33.7 ps | **-189.0 ps** |
+| setup slack of `dropped_count[7]` (func, SS) | 0 | +42.1 ps | -189.0 ps |
 | hold slack, worst (FF) | 0 | +7.5 ps | +7.5 ps |
 | static IR drop | 3% | 2.05% | 2.05% |
-| wire length | none | 249,995 um | 250,038 um |
+| wire length | none | 249,995 um | 250,043 um |
 | placed cells, cell area | none | 66,516, 11,398 um2 | 66,516, 11,398 um2 |
 | cells added, removed, moved, resized | listed | 589, 92, 11, 0 | 0, 0, 0, 0 |
 | nets rerouted (sign-off's count) | none | 576 | 10 |
-| masks cut again | metal only | all | M2 to M6, V1 to V5 |
+| masks cut again | metal only | all | M1 to M4, V1 to V3 |
 | core_clk insertion and skew, SS | 350 ps, 80 ps | 196.1, 27.5 ps | 196.1, 27.5 ps |
 
-The 1.2 figures come from the clean run at commit 2c65bc0, whose 1.2
+The 1.2 figures come from the clean run at commit e1447d9, whose 1.2
 sign-off gave SIGNOFF OPEN with the setup miss pending
-(`runs/excerpts/signoff_eco2_2c65bc0.txt`), as the run at 1e0c158 had.
-Later commits change only documents and the analysis targets `eco2-bound`
-and `eco2-tree-trial`, which `make signoff` does not run. The own checks
-of 1.2 pass but the slack of the changed end points and the comparison of
-its Liberty models with 1.1's, which fail on the same path; `signoff run
+(`runs/excerpts/signoff_eco2_e1447d9.txt`); its final DEF is byte for byte
+that of the working build on which the layout change was made. Later
+commits change documents and put the mask list among the 1.2 views
+(tried with `make eco2-views` on the working build). The own checks of
+1.2 pass but the slack of the changed end points and the comparison of its
+Liberty models with 1.1's, which fail on the same path; `signoff run
 --release` was not run on 1.2. Because of those two own checks, `make
 signoff` exits with an error after building and checking all three
-releases (103.7 min for the run at 2c65bc0).
+releases (101.9 min for the run at e1447d9).
 
 ![1.2: used spares (yellow) and the cells whose pins moved (cyan)](doc/images/eco2_patch.png)
 
@@ -187,19 +194,23 @@ Open items and known weaknesses:
 - The Liberty models leave out every path inside the block, clock
   uncertainty and on-chip variation (doc/integration.rst).
 - The core scan chains hold 1,633 or 1,634 flops each.
-- Release 1.2 misses setup by 187.8 ps (sign-off) on the `dropped_count`
+- Release 1.2 misses setup by 189.0 ps (sign-off) on the `dropped_count`
   path and is not released. Rebuilt from the earliest nets of 1.1, the
   read clear would need at least 20 spare gates in three groups and would
   have an estimated 25.7 ps left for all wire and load at bit 0 of the
   adder (`make eco2-bound`). A routed trial of such a patch, 25 spares in
   four groups, missed by 353.8 ps and rerouted wiring up to M7 (`make
   eco2-tree-trial`, runs/eco2.rst). The 1.2 Liberty models give
-  `core_clk` a minimum period of 1,211.1 ps at SS.
+  `core_clk` a minimum period of 1,213.0 ps at SS.
 - The 1.1 ECO's margin rests on the ripple carry of `dropped_count`
   (+23.2 ps in the layout tool, +42.1 ps in sign-off), which leaves no room
   for a later change of the clear in metal. There is no spare flop.
-- Two nets that 1.2 rewires lose old wiring on M5 and M6, so those masks
-  change although the new wiring stays on M4.
+- Two nets that 1.2 rewires keep their old wiring above M4 so that those
+  masks stay: `eco1_n052372` keeps its old 4.42 um route to the load that
+  it lost as a branch without a pin, which costs the ID bit 9 ps of slack
+  that it does not need, and the nine loads of the old write clear are
+  reached over a tree drawn for their old driver (1.9 ps worse at
+  `dropped_count` in our session than with those nets rerouted).
 - The coincidence probes of the 1.2 bench run on RTL only
   (`make eco2-probes`, in CI too), in the four-state simulator.
 - Each lane's write side detects the start of its reset with flops that
@@ -268,11 +279,10 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
 probes.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
-commit 2c65bc0, with both ECOs' lock, design and bench included, an empty
-HOME, a bare environment and an empty build folder, it passed in 559 s,
-against an aim of 20 minutes. Since then, `make ci` also runs the
-coincidence probes of 1.2 at seeds 1 to 7 (`make eco2-probes`, a few
-seconds). The build folder is
+commit e1447d9, with both ECOs' lock, design and bench and the 1.2
+coincidence probes at seeds 1 to 7 included, an empty HOME, a bare
+environment and an empty build folder, it passed in 597 s, against an aim
+of 20 minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
