@@ -361,7 +361,7 @@ critical gates of the tree in one group beside the adder, which no group
 near the host has room for, and a cut of the existing nets' wiring that
 keeps their upper layers. The trial routes every touched net anew, as the
 stage did before it kept old wiring above M4; run again after that change
-(working tree of commit 7a62d2e), it gave the same -353.8 ps and
+(commit e1447d9), it gave the same -353.8 ps and
 1,521.11 um.
 
 Sign-off of the 1.2 layout
