@@ -336,6 +336,7 @@ def reuse(args):
             raise SystemExit(f"eco2 wiring: net {old} has wiring other than ROUTED")
         lost = [pin for pin, now in old_pins[old] if now != owner]
         kept, cut = [], []
+        reached = set()
         for status, element in elements:
             match = VIA_ELEMENT.match(element)
             hits = []
@@ -350,6 +351,7 @@ def reuse(args):
                 cut.append((element, hits[0]))
             else:
                 kept.append(element)
+                reached.update(hits)
         cut_pins = {pin for _, pin in cut}
         uncut = [pin for pin in lost if pin not in cut_pins]
         if uncut:
@@ -363,7 +365,14 @@ def reuse(args):
                 return (x1 + x2) / 2, (y1 + y2) / 2
             cx = sum(centre(pin)[0] for pin in new_pins) / len(new_pins)
             cy = sum(centre(pin)[1] for pin in new_pins) / len(new_pins)
-            anchor = min(covered, key=lambda pin: (abs(centre(pin)[0] - cx) + abs(centre(pin)[1] - cy), pin))
+            # The anchor's first-layer via is left out of the scratch session
+            # so that the router can reach the pin, so only a pin that the
+            # kept wiring reaches by such a via can anchor it (a pin drawn on
+            # M2 is reached from above)
+            anchors = [pin for pin in covered if pin in reached]
+            if not anchors:
+                raise SystemExit(f"eco2 wiring: net {old}: no covered pin is reached by a first-layer via")
+            anchor = min(anchors, key=lambda pin: (abs(centre(pin)[0] - cx) + abs(centre(pin)[1] - cy), pin))
         reused[owner] = kept
         removed_top[old] = max((element_top(element, via_tops) for element, _ in cut),
                                key=LAYER_ORDER.index, default="-")
