@@ -396,3 +396,59 @@ eco2-tree-trial: eco2-bound $(ECO2_SYNTH) $(ECO2_PATCH_DIR)/endpoints.txt | $(EC
 	tail -4 $(ECO2_TREE)/pnr/14_route_record.txt
 	tail -2 $(ECO2_TREE)/pnr/final_wiring.txt
 	python3 scripts/endpoint_summary.py $(ECO2_TREE)/endpoints_func_*.rpt | tee $(ECO2_TREE)/endpoints.txt
+
+# Trial of a clear taken near the end points
+# scripts/eco2_select.py releases the low count inputs of the dropped_count
+# adder from the clear, selects the carry into bit ECO2_SELECT_BIT and the
+# low sums under a clear with spare gates, and gives the clear to the final
+# gates of the other two counters. The patch goes through the metal-only
+# stages of the release flow in a folder of its own, and the changed end
+# points are timed at SS and FF. It is not part of the release flow, and
+# nothing else reads its results. Every touched net is routed anew
+# (ECO2_SELECT_REUSE_ABOVE): with the old wiring above M4 kept, seven pins
+# had no access point in the scratch session.
+ECO2_SELECT := build/eco2_select
+ECO2_SELECT_BIT := 4
+ECO2_SELECT_REUSE_ABOVE := M9
+
+.PHONY: eco2-select-trial
+eco2-select-trial: LAYOUT_THREADS = $(ECO2_THREADS)
+eco2-select-trial: $(ECO2_SYNTH) $(ECO2_PATCH_DIR)/endpoints.txt $(ECO2_NET_TIMING) | $(ECO2_DIR)/start_checked.txt
+	rm -rf $(ECO2_SELECT)
+	mkdir -p $(ECO2_SELECT)/patch $(ECO2_SELECT)/pnr
+	python3 scripts/eco2_select.py pins --layout $(ECO2_BASE)/final.v --lef $(ECO_LEFS) --out $(ECO2_SELECT)/patch/pins.txt
+	DEF=$(ECO2_BASE)/final.def SPEF=$(ECO2_BASE)/final.spef MODE=func CORNER=slow PINS=$(ECO2_SELECT)/patch/pins.txt \
+	  REPORT=$(ECO2_SELECT)/patch/pin_timing.txt $(TIME_SESSION) scripts/pin_timing.tcl \
+	  > $(ECO2_SELECT)/patch/pin_timing.log 2>&1 || { tail -20 $(ECO2_SELECT)/patch/pin_timing.log; exit 1; }
+	python3 scripts/eco2_select.py patch --layout $(ECO2_BASE)/final.v --new $(ECO2_SYNTH) --def $(ECO2_BASE)/final.def \
+	  --spares $(ECO2_BASE)/spares.txt --liberty $(ECO2_LIBERTY) --lef $(ECO_LEFS) --timing $(ECO2_NET_TIMING) \
+	  --pins $(ECO2_SELECT)/patch/pin_timing.txt --patch $(ECO2_PATCH_TCL) --patch-report $(ECO2_PATCH_DIR)/patch.txt \
+	  --compare $(ECO2_DIR)/compare/compare_* --prefix $(ECO2)_ --select-bit $(ECO2_SELECT_BIT) \
+	  --tcl $(ECO2_SELECT)/patch/patch.tcl --report $(ECO2_SELECT)/patch/patch.txt
+	RESULTS_DIR=$(ECO2_SELECT)/pnr ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_SELECT)/patch/patch.tcl \
+	  $(LAYOUT) flow/eco2_patch.tcl > $(ECO2_SELECT)/pnr/13_patched.log 2>&1 || { tail -20 $(ECO2_SELECT)/pnr/13_patched.log; exit 1; }
+	python3 scripts/eco2_wiring.py reuse --start $(ECO_PNR)/final.def --patched $(ECO2_SELECT)/pnr/13_patched.def \
+	  --pins $(ECO2_SELECT)/pnr/13_patched_pins.txt --nets $(ECO2_SELECT)/pnr/13_patched_nets.txt \
+	  --vias $(ECO2_SELECT)/pnr/13_patched_vias.txt --out $(ECO2_SELECT)/pnr/13_reuse.def \
+	  --reuse $(ECO2_SELECT)/pnr/13_reuse.txt --nets-out $(ECO2_SELECT)/pnr/13_reuse_nets.txt \
+	  --record $(ECO2_SELECT)/pnr/13_reuse_record.txt --above $(ECO2_SELECT_REUSE_ABOVE)
+	RESULTS_DIR=$(ECO2_SELECT)/pnr ECO2_ROUTE_DEF=13_reuse.def ECO2_ROUTE_NETS=13_reuse_nets.txt ECO2_REUSE=13_reuse.txt \
+	  $(LAYOUT) flow/eco2_route.tcl > $(ECO2_SELECT)/pnr/14_route.log 2>&1 \
+	  || { tail -20 $(ECO2_SELECT)/pnr/14_route.log; cat $(ECO2_SELECT)/pnr/14_route_record.txt; exit 1; }
+	python3 scripts/eco2_wiring.py splice --patched $(ECO2_SELECT)/pnr/13_reuse.def --routed $(ECO2_SELECT)/pnr/14_route.def \
+	  --nets $(ECO2_SELECT)/pnr/13_patched_nets.txt --reuse $(ECO2_SELECT)/pnr/13_reuse.txt --out $(ECO2_SELECT)/pnr/final.def
+	RESULTS_DIR=$(ECO2_SELECT)/pnr ECO2_START=$(ECO2_START) $(LAYOUT) flow/eco2_finish.tcl \
+	  > $(ECO2_SELECT)/pnr/final.log 2>&1 || { tail -20 $(ECO2_SELECT)/pnr/final.log; exit 1; }
+	python3 scripts/eco2_wiring.py compare --start $(ECO_PNR)/final.def --final $(ECO2_SELECT)/pnr/final_readback.def \
+	  --nets $(ECO2_SELECT)/pnr/13_patched_nets.txt --report $(ECO2_SELECT)/pnr/final_wiring.txt
+	RESULTS_DIR=$(ECO2_SELECT)/pnr EXTRACT_STAGE=final $(LAYOUT) flow/eco_extract.tcl \
+	  > $(ECO2_SELECT)/pnr/extract.log 2>&1 || { tail -20 $(ECO2_SELECT)/pnr/extract.log; exit 1; }
+	for corner in $(CHECK_CORNERS); do \
+	  DEF=$(ECO2_SELECT)/pnr/final.def SPEF=$(ECO2_SELECT)/pnr/final.spef MODE=func CORNER=$$corner \
+	    ENDPOINTS=$(ECO2_PATCH_DIR)/endpoints.txt REPORT=$(ECO2_SELECT)/endpoints_func_$$corner.rpt \
+	    $(TIME_SESSION) scripts/endpoint_slack.tcl > $(ECO2_SELECT)/func_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO2_SELECT)/func_$$corner.log; exit 1; }; \
+	done
+	tail -4 $(ECO2_SELECT)/pnr/14_route_record.txt
+	tail -2 $(ECO2_SELECT)/pnr/final_wiring.txt
+	python3 scripts/endpoint_summary.py $(ECO2_SELECT)/endpoints_func_*.rpt | tee $(ECO2_SELECT)/endpoints.txt

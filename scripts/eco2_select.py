@@ -1,0 +1,726 @@
+#!/usr/bin/env python3
+"""A 1.2 patch that takes the clear of ERRORS near the counters' end points.
+
+    eco2_select.py pins  --layout LAYOUT.v --lef A.lef.. --out PINS.txt
+    eco2_select.py patch --layout LAYOUT.v --new NEW.v --def LAYOUT.def --spares SPARES.txt
+                   --liberty A.lib.. --lef A.lef.. --timing NET_TIMING.txt --pins PIN_TIMING.txt
+                   --patch PATCH.tcl --patch-report PATCH.txt --compare DIR.. --tcl OUT.tcl --report OUT.txt
+
+The default patch (scripts/eco2_patch.py) ORs the read clear into the write
+clear, which zeroes the count inputs of the ripple adder of dropped_count, so
+the clear has to cross the whole carry chain. Here the clear (write or read)
+enters near the end points instead:
+
+* dropped_count, carry select at bit K (--select-bit): the count inputs of
+  bits 0 to K-1 no longer take any clear (their masks go to a tie net), so
+  the adder's low carry is the sum without a clear. Under a clear the carry
+  into bit K is the carry of the dropped list and the replace bit alone,
+  r & e0 & .. & e(K-1), from a chain of spare gates, and a multiplexer on
+  the clear picks it. The masks of bits K and up take the clear. The sums of
+  bits 0 to K-1 under a clear, e(j) ^ r & e0 & .. & e(j-1), come from spare
+  XOR gates on a second chain of the same products, so that their loads
+  stay off the first, and a multiplexer per bit puts them on the final
+  gate's sum input.
+* bad_count and failed_count: the inputs of their final gates that the
+  write clear already forces (zeroes or sets) take the read clear as well,
+  so the clear meets them in the last gate before the register.
+* the read clear is made from the fewest nets of 1.1 that carry all of its
+  literals (scripts/eco2_bound.py), joined with the write clear by an OAI21.
+
+The other fixes of the default patch (the ID bit) are kept. Each gate takes
+the free spare that can make its function nearest the centre of what it
+joins: the cells of the layout in its input and output cones, where a spare
+already chosen for a neighbouring gate stands for that gate's cone. The
+gates that make the clear and the carry under it choose first, then the
+others by estimated slack. The patched netlist is simulated against the 1.2
+synthesis at every register; the proof is sign-off's equivalence check.
+"""
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(__file__))
+from eco2_bound import Stimulus as BiasedStimulus, clear_terms, polar_tree  # noqa: E402
+from eco2_patch import (GATE_DELAY_PS, SEQUENTIAL, Model, Stimulus as WitnessStimulus, read_functions,  # noqa: E402
+                        read_places, read_spares, read_witnesses)
+from eco2_tree import read_default_patch  # noqa: E402
+from eco_patch import Netlist, read_lef_directions  # noqa: E402
+
+HOST = "u_host."
+COUNTERS = ("dropped_count", "bad_count", "failed_count")
+DROPS = "u_ranking.drops_q"
+LIST_VALID = "u_ranking.list_valid"
+SELECT_BIT = 4
+
+# Spare functions that make each gate, with the pins that its inputs take in
+# order; a tuple of pins takes one input on all of them, and pins left out
+# stay on the group's tie net (low)
+FORMS = {
+    "INV": [("INV", ("A",)), ("NOR2", (("A", "B"),)), ("NAND2", (("A", "B"),))],
+    "BUF": [("BUF", ("A",))],
+    "NAND2": [("NAND2", ("A", "B")), ("AOI21", ("A1", "A2")), ("OAI21", ("A1", "B"))],
+    "NOR2": [("NOR2", ("A", "B")), ("AOI21", (("A1", "A2"), "B"))],
+    "OAI21": [("OAI21", ("A1", "A2", "B"))],
+    "AOI21": [("AOI21", ("A1", "A2", "B"))],
+    "MUX": [("AO22", ("A1", "A2", "B1", "B2"))],
+}
+DELAY = {"INV": GATE_DELAY_PS["INV"], "BUF": 30.0, "MUX": GATE_DELAY_PS["AO22"]}
+
+
+def fail(message):
+    sys.exit(f"eco2_select: {message}")
+
+
+def register_names(netlist, prefix):
+    names = sorted(name for name in netlist.cells if name.startswith(prefix))
+    if not names:
+        fail(f"no register {prefix}*")
+    return names
+
+
+def counter_register(netlist, counter, bit):
+    names = register_names(netlist, f"{HOST}{counter}[{bit}]$")
+    if len(names) != 1:
+        fail(f"{len(names)} registers for {counter}[{bit}]")
+    return names[0]
+
+
+def inputs_of(netlist, directions, cell):
+    master, pins = netlist.cells[cell]
+    return {pin: net for pin, net in pins.items() if directions[master].get(pin) == "INPUT"}
+
+
+def driver_cell(netlist, net):
+    source = netlist.driver.get(net)
+    return source[0] if source else None
+
+
+def kind_of(netlist, cell):
+    return netlist.cells[cell][0].split("_")[0]
+
+
+def cone_pins(netlist, directions, depth):
+    """Input pins of the cells within depth levels of the counters' D pins"""
+    pins = []
+    seen = set()
+    for counter in COUNTERS:
+        for bit in range(8):
+            register = counter_register(netlist, counter, bit)
+            front = [netlist.cells[register][1]["D"]]
+            for _ in range(depth):
+                following = []
+                for net in front:
+                    cell = driver_cell(netlist, net)
+                    if cell is None or cell in seen or SEQUENTIAL.match(netlist.cells[cell][0]):
+                        continue
+                    seen.add(cell)
+                    for pin, pin_net in sorted(inputs_of(netlist, directions, cell).items()):
+                        pins.append(f"{cell}/{pin}")
+                        following.append(pin_net)
+                front = following
+    return pins
+
+
+class Uniform:
+    """Uniform random register states in functional mode"""
+
+    def __init__(self, seed, width=1 << 12):
+        import random
+        self.random = random.Random(seed)
+        self.mask = (1 << width) - 1
+        self.width = width
+        self.cache = {}
+
+    def __call__(self, key):
+        if key not in self.cache:
+            if key[0] == "port" and key[1] == "scan_en":
+                self.cache[key] = 0
+            else:
+                self.cache[key] = self.random.getrandbits(self.width)
+        return self.cache[key]
+
+
+class Builder:
+    """New gates: (function, input nets, output net), with signals as
+    (net, polarity), polarity +1 when the net carries the value and -1 when
+    it carries its complement"""
+
+    def __init__(self, prefix):
+        self.prefix = prefix
+        self.gates = []
+        self.count = 0
+        self.memo = {}
+
+    def fresh(self):
+        self.count += 1
+        return f"{self.prefix}n{self.count}"
+
+    def gate(self, function, nets, tag=""):
+        key = (function, tuple(nets), tag)
+        if key not in self.memo:
+            out = self.fresh()
+            self.gates.append((function, list(nets), out))
+            self.memo[key] = out
+        return self.memo[key]
+
+    def invert(self, signal, tag=""):
+        net, polarity = signal
+        return (self.gate("INV", [net], tag), -polarity)
+
+    def and2(self, first, second, tag=""):
+        if first[1] != second[1]:
+            first = self.invert(first, tag)
+        if first[1] > 0:
+            return (self.gate("NAND2", [first[0], second[0]], tag), -1)
+        return (self.gate("NOR2", [first[0], second[0]], tag), 1)
+
+    def xor(self, first, second, polarity):
+        """first ^ second, on a net of the given polarity"""
+        flips = (first[1] < 0) ^ (second[1] < 0) ^ (polarity < 0)
+        a, b = first[0], second[0]
+        if not flips:
+            inner = self.gate("NOR2", [a, b])
+            return (self.gate("AOI21", [a, b, inner]), polarity)
+        inner = self.gate("NAND2", [a, b])
+        return (self.gate("OAI21", [a, b, inner]), polarity)
+
+    def polarized(self, signal, polarity):
+        return signal if signal[1] == polarity else self.invert(signal)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=("pins", "patch"))
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out")
+    for name in ("new", "def", "spares", "timing", "pins", "patch", "patch-report", "tcl", "report"):
+        parser.add_argument(f"--{name}")
+    parser.add_argument("--liberty", nargs="+")
+    parser.add_argument("--compare", nargs="+")
+    parser.add_argument("--prefix", default="eco2_")
+    parser.add_argument("--select-bit", type=int, default=SELECT_BIT)
+    parser.add_argument("--seed", type=int, default=5)
+    arguments = parser.parse_args()
+
+    directions = read_lef_directions(arguments.lef)
+    netlist = Netlist(arguments.layout, directions)
+    if arguments.mode == "pins":
+        if not arguments.out:
+            fail("pins needs --out")
+        with open(arguments.out, "w") as handle:
+            handle.write("\n".join(cone_pins(netlist, directions, 3)) + "\n")
+        return
+    for name in ("new", "def", "spares", "timing", "pins", "patch", "patch_report", "tcl", "report", "liberty",
+                 "compare"):
+        if not getattr(arguments, name):
+            fail(f"patch needs --{name.replace('_', '-')}")
+    def_file = getattr(arguments, "def")
+    functions = read_functions(arguments.liberty)
+    model = Model(netlist, directions, functions, "layout")
+    builder = Builder(arguments.prefix)
+    moves = []
+    record = []
+
+    # The write clear: the net whose loads the default patch moved to its clear
+    old_gates, old_outputs, old_moves = read_default_patch(arguments.patch)
+    load_count = defaultdict(int)
+    for _, _, net in old_moves:
+        load_count[net] += 1
+    clear_net = max(load_count, key=lambda net: (load_count[net], net))
+    write_clear = {netlist.cells[cell][1][pin] for cell, pin, net in old_moves if net == clear_net}
+    if len(write_clear) != 1:
+        fail(f"the default patch's clear loads sit on {len(write_clear)} nets")
+    write_clear = write_clear.pop()
+    inverters = [cell for cell, pin in netlist.loads[write_clear] if kind_of(netlist, cell).startswith("INV")]
+    if len(inverters) != 1:
+        fail(f"the write clear {write_clear} drives {len(inverters)} inverters")
+    write_clear_n = netlist.cells[inverters[0]][1]["Y"]
+    clear_loads = list(netlist.loads[write_clear])
+
+    # Simulation: uniform states, and the values with the write clear forced
+    stimulus = Uniform(arguments.seed)
+    mask = stimulus.mask
+    forced = {load: mask for load in clear_loads}
+
+    def value(net, overrides=None):
+        return model.evaluate([net], stimulus, mask, values={}, overrides=overrides)[net]
+
+    def state(name):
+        return stimulus(("reg", name))
+
+    # dropped_count: final gates, the adder's full adders, masks, list bits
+    drops = [register_names(netlist, f"{DROPS}[{bit}]$") for bit in range(8)]
+    if any(len(names) != 1 for names in drops):
+        fail("the dropped list's registers are not found one a bit")
+    list_valid = register_names(netlist, f"{LIST_VALID}$")
+    if len(list_valid) != 1:
+        fail("the list's valid register is not found")
+    valid = state(list_valid[0])
+    bits = []
+    for bit in range(8):
+        register = counter_register(netlist, "dropped_count", bit)
+        final = driver_cell(netlist, netlist.cells[register][1]["D"])
+        if kind_of(netlist, final).startswith("INV"):
+            final = driver_cell(netlist, inputs_of(netlist, directions, final)["A"])
+        sums = [(pin, net) for pin, net in inputs_of(netlist, directions, final).items()
+                if netlist.driver.get(net, (None, None))[1] == "SN"]
+        if len(sums) != 1:
+            fail(f"final gate {final} of dropped_count[{bit}] has {len(sums)} sum inputs")
+        sum_pin, sum_net = sums[0]
+        adder = driver_cell(netlist, sum_net)
+        adder_inputs = inputs_of(netlist, directions, adder)
+        masks = [(pin, net) for pin, net in adder_inputs.items()
+                 if driver_cell(netlist, net) and write_clear in inputs_of(netlist, directions,
+                                                                           driver_cell(netlist, net)).values()]
+        if len(masks) != 1:
+            fail(f"full adder {adder} of bit {bit} has {len(masks)} masked count inputs")
+        mask_cell = driver_cell(netlist, masks[0][1])
+        mask_pin = [pin for pin, net in inputs_of(netlist, directions, mask_cell).items() if net == write_clear][0]
+        count = state(register)
+        masked = value(masks[0][1])
+        expected = count & ~value(write_clear) & mask
+        polarity = 1 if masked == expected else -1 if masked == ~expected & mask else 0
+        if not polarity:
+            fail(f"mask {mask_cell} of bit {bit} is not the count bit without the clear")
+        event = state(drops[bit][0]) & valid
+        others = {pin: net for pin, net in adder_inputs.items() if pin != masks[0][0]}
+        carry = None
+        if bit:
+            previous = bits[-1]["adder"]
+            for pin, net in others.items():
+                source = driver_cell(netlist, net)
+                if source == previous or (kind_of(netlist, source).startswith("INV") and
+                                          driver_cell(netlist, inputs_of(netlist, directions, source)["A"]) == previous):
+                    carry = (pin, net)
+            if carry is None:
+                fail(f"full adder {adder} takes no carry from {previous}")
+            del others[carry[0]]
+        events = [(pin, net) for pin, net in others.items() if value(net) in (event, ~event & mask)]
+        if len(events) != 1:
+            fail(f"full adder {adder} of bit {bit} has {len(events)} inputs that carry the list's bit")
+        event_net = events[0][1]
+        event_polarity = 1 if value(event_net) == event else -1
+        if event_polarity != polarity:
+            fail(f"full adder {adder} of bit {bit} mixes polarities")
+        entry = {"register": register, "final": final, "sum_pin": sum_pin, "sum": sum_net, "adder": adder,
+                 "mask": mask_cell, "mask_pin": mask_pin, "polarity": polarity, "event": (event_net, polarity),
+                 "carry": carry}
+        if not bit:
+            rest = [net for pin, net in others.items() if net != event_net]
+            if len(rest) != 1:
+                fail("bit 0 of the adder has no replace input")
+            entry["replace"] = (rest[0], polarity)
+        bits.append(entry)
+    select = arguments.select_bit
+    if not 1 <= select <= 7:
+        fail("--select-bit must lie in 1 to 7")
+
+    # The read clear: the fewest nets that carry every literal, joined by
+    # a tree of spare gates into two inverted signals, and with the inverted
+    # write clear by an OAI21 into the clear of either kind
+    literals, terms, _, _, _, _ = clear_terms(netlist, directions, arguments.liberty, def_file, arguments.timing,
+                                              arguments.seed)
+    left = set(literals)
+    cover = []
+    while left:
+        term = max(terms, key=lambda term: (len(term[2] & left), -term[0]))
+        if not term[2] & left:
+            fail("the layout's nets do not cover the literals of the read clear")
+        cover.append(term)
+        left -= term[2]
+    reach, tree_gates, signals = polar_tree(cover, arguments.seed)
+
+    built = {}
+
+    def net_of(signal):
+        _, _, node = signal
+        if isinstance(node, str):
+            return node
+        if id(node) not in built:
+            function, inputs = node
+            built[id(node)] = builder.gate(function, [net_of(item) for item in inputs])
+        return built[id(node)]
+
+    upper, lower = net_of(signals[0]), net_of(signals[1])
+    clear = builder.gate("OAI21", [upper, lower, write_clear_n])
+    clear_n = builder.gate("INV", [clear])
+    clear_late = builder.gate("INV", [clear_n])
+    clear_late_n = builder.gate("INV", [clear_late])
+
+    # Carry select at bit K
+    # Two chains of the products: one for the carry into bit K alone, which
+    # is on the critical path, and one for the low sums, so that their loads
+    # stay off the first
+    replace = bits[0]["replace"]
+    products = [replace]
+    for bit in range(select):
+        products.append(builder.and2(products[-1], bits[bit]["event"], "carry"))
+    sum_products = [replace]
+    for bit in range(select - 1):
+        sum_products.append(builder.and2(sum_products[-1], bits[bit]["event"], "sum"))
+    target = bits[select]
+    carry_pin, carry_net = target["carry"]
+    carry_polarity = target["polarity"]
+    chosen = builder.polarized(products[select], carry_polarity)
+    carry_new = builder.gate("MUX", [clear, chosen[0], clear_n, carry_net])
+    moves.append((target["adder"], carry_pin, carry_new))
+    tie = None
+    for bit, entry in enumerate(bits):
+        if bit < select:
+            if tie is None:
+                places = read_places(def_file)
+                spares = read_spares(arguments.spares)
+                ties = [spare for spare in spares if spare["kind"].startswith("TIE")]
+                here = places[entry["mask"]]
+                tie_cell = min(ties, key=lambda spare: math.dist((spare["x"], spare["y"]), here))["name"]
+                outputs = [net for pin, net in netlist.cells[tie_cell][1].items()
+                           if directions[netlist.cells[tie_cell][0]].get(pin) == "OUTPUT"]
+                tie = outputs[0]
+            moves.append((entry["mask"], entry["mask_pin"], tie))
+            sum_polarity = -entry["polarity"]
+            under_clear = builder.xor(entry["event"], sum_products[bit], sum_polarity)
+            new_sum = builder.gate("MUX", [clear_late, under_clear[0], clear_late_n, entry["sum"]])
+            moves.append((entry["final"], entry["sum_pin"], new_sum))
+        else:
+            moves.append((entry["mask"], entry["mask_pin"], clear))
+    record.append(f"dropped_count: carry select at bit {select}; masks of bits 0 to {select - 1} tied low "
+                  f"({tie}), masks of bits {select} to 7 on the clear")
+
+    # bad_count and failed_count: the final gates' inputs that the write
+    # clear forces take the clear too, one level down where needed
+    new_model = Model(Netlist(arguments.new, directions), directions, functions, "new")
+    new_ends = new_model.endpoint_nets()
+    read_clear_value = mask
+    for _, net, implied in cover:
+        carried = value(net.lstrip("!"))
+        read_clear_value &= (~carried & mask) if net.startswith("!") else carried
+    clear_value = read_clear_value | value(write_clear)
+    biased = BiasedStimulus(arguments.seed + 7)
+
+    derived = {}
+
+    def gated(net, kind):
+        key = (net, kind)
+        if key not in derived:
+            source = driver_cell(netlist, net)
+            complement = None
+            if source and kind_of(netlist, source).startswith("INV"):
+                complement = inputs_of(netlist, directions, source)["A"]
+            else:
+                taken = {(cell, pin) for cell, pin, _ in moves}
+                for cell, pin in netlist.loads[net]:
+                    if kind_of(netlist, cell).startswith("INV") and (cell, pin) not in taken:
+                        complement = netlist.cells[cell][1]["Y"]
+                        break
+            if kind == "and":
+                if complement:
+                    derived[key] = builder.gate("NOR2", [complement, clear_late])
+                else:
+                    derived[key] = builder.gate("INV", [builder.gate("NAND2", [net, clear_late_n])])
+            else:
+                if complement:
+                    derived[key] = builder.gate("NAND2", [complement, clear_late_n])
+                else:
+                    derived[key] = builder.gate("INV", [builder.gate("NOR2", [net, clear_late])])
+        return derived[key]
+
+    def vector(net, kind, sim):
+        base = model.evaluate([net], sim, sim.mask, values={})[net]
+        if kind == "and":
+            return base & ~sim_clear(sim) & sim.mask
+        return base | sim_clear(sim)
+
+    clear_cache = {}
+
+    def sim_clear(sim):
+        if id(sim) not in clear_cache:
+            values = model.evaluate([net.lstrip("!") for _, net, _ in cover] + [write_clear], sim, sim.mask, values={})
+            result = sim.mask
+            for _, net, _ in cover:
+                carried = values[net.lstrip("!")]
+                result &= (~carried & sim.mask) if net.startswith("!") else carried
+            clear_cache[id(sim)] = result | values[write_clear]
+        return clear_cache[id(sim)]
+
+    for counter in COUNTERS[1:]:
+        for bit in range(8):
+            register = counter_register(netlist, counter, bit)
+            d_net = netlist.cells[register][1]["D"]
+            final = driver_cell(netlist, d_net)
+            level_two = [driver_cell(netlist, net) for net in inputs_of(netlist, directions, final).values()]
+            level_two = [cell for cell in level_two
+                         if cell and not SEQUENTIAL.match(netlist.cells[cell][0]) and len(netlist.loads[
+                             netlist.cells[cell][1].get("Y", "")]) <= 4]
+            done = False
+            for cells, kinds in (([final], ("and",)), ([final], ("and", "or")),
+                                 ([final] + level_two, ("and",)), ([final] + level_two, ("and", "or"))):
+                plan = []
+                for cell in cells:
+                    for pin, net in sorted(inputs_of(netlist, directions, cell).items()):
+                        if net == write_clear:
+                            plan.append((cell, pin, net, "clear"))
+                        elif net == write_clear_n:
+                            plan.append((cell, pin, net, "clear_n"))
+                        else:
+                            under = value(net, forced)
+                            if "and" in kinds and not under and value(net) not in (0,):
+                                plan.append((cell, pin, net, "and"))
+                            elif "or" in kinds and under == mask and value(net) != mask:
+                                plan.append((cell, pin, net, "or"))
+                good = True
+                for sim in (biased, stimulus):
+                    overrides = {}
+                    for cell, pin, net, kind in plan:
+                        if kind == "clear":
+                            overrides[(cell, pin)] = sim_clear(sim)
+                        elif kind == "clear_n":
+                            overrides[(cell, pin)] = ~sim_clear(sim) & sim.mask
+                        else:
+                            overrides[(cell, pin)] = vector(net, kind, sim)
+                    got = model.evaluate([d_net], sim, sim.mask, values={}, overrides=overrides)[d_net]
+                    want = new_model.evaluate([new_ends[register]], sim, sim.mask, values={})[new_ends[register]]
+                    if got != want:
+                        good = False
+                        break
+                if good:
+                    for cell, pin, net, kind in plan:
+                        if kind == "clear":
+                            moves.append((cell, pin, clear_late))
+                        elif kind == "clear_n":
+                            moves.append((cell, pin, clear_late_n))
+                        else:
+                            moves.append((cell, pin, gated(net, kind)))
+                    record.append(f"{counter}[{bit}]: {len(plan)} pins in {len(cells)} cells take the clear")
+                    done = True
+                    break
+            if not done:
+                fail(f"no rewiring of the final gates of {counter}[{bit}] takes the clear")
+
+    # The other fixes of the default patch, on new net names
+    clear_cone = {clear_net}
+    changed = True
+    while changed:
+        changed = False
+        for cell, net in old_outputs.items():
+            if net in clear_cone:
+                for input_net in old_gates[cell].values():
+                    if input_net.startswith(arguments.prefix) and input_net not in clear_cone:
+                        clear_cone.add(input_net)
+                        changed = True
+    renamed = {}
+    for cell in sorted(old_outputs, key=lambda cell: int(old_outputs[cell][len(arguments.prefix) + 1:])):
+        if old_outputs[cell] not in clear_cone:
+            renamed[old_outputs[cell]] = builder.fresh()
+    for cell in sorted(old_outputs, key=lambda cell: int(old_outputs[cell][len(arguments.prefix) + 1:])):
+        out = old_outputs[cell]
+        if out in clear_cone:
+            continue
+        kind = netlist.cells[cell][0].split("x")[0].split("_")[0]
+        kind = "INV" if kind.startswith("INV") else kind
+        order = {"INV": ("A",), "AOI21": ("A1", "A2", "B"), "OAI21": ("A1", "A2", "B"), "NAND2": ("A", "B"),
+                 "NOR2": ("A", "B")}.get(kind)
+        if order is None:
+            fail(f"kept gate {cell} of kind {kind} is not handled")
+        builder.gates.append((kind, [renamed.get(old_gates[cell][role], old_gates[cell][role]) for role in order],
+                              renamed[out]))
+    for cell, pin, net in old_moves:
+        if net not in clear_cone:
+            moves.append((cell, pin, renamed[net]))
+
+    gates = builder.gates
+    moved = [(cell, pin) for cell, pin, _ in moves]
+    if len(set(moved)) != len(moved):
+        fail("a pin is moved twice")
+
+    # Spares, the gates with the least estimated time first
+    places = read_places(def_file)
+    spares = read_spares(arguments.spares)
+    timing = {}
+    for line in open(arguments.timing):
+        words = line.split()
+        timing[words[0]] = max(float(words[1]), float(words[2]))
+    required = {}
+    for line in open(arguments.pins):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5:
+            fail(f"unparsed line in {arguments.pins}: {line.strip()}")
+        required[words[0]] = float(words[4])
+    producer = {out: (function, nets) for function, nets, out in gates}
+    consumers = defaultdict(list)
+    for function, nets, out in gates:
+        for net in nets:
+            consumers[net].append(out)
+    arrival = {}
+
+    def arrive(net):
+        if net not in arrival:
+            if net in producer:
+                function, nets = producer[net]
+                arrival[net] = max(arrive(item) for item in nets) + DELAY.get(function, GATE_DELAY_PS["NAND2"])
+            else:
+                arrival[net] = timing.get(net, 0.0)
+        return arrival[net]
+
+    load_required = {}
+    untimed = [f"{cell}/{pin}" for cell, pin, _ in moves if f"{cell}/{pin}" not in required]
+    for cell, pin, net in moves:
+        load_required[net] = min(load_required.get(net, 1e4), required.get(f"{cell}/{pin}", 1e4))
+    required_at = {}
+
+    def require(net):
+        if net not in required_at:
+            result = load_required.get(net, 1e4)
+            for out in consumers[net]:
+                result = min(result, require(out) - DELAY.get(producer[out][0], GATE_DELAY_PS["NAND2"]))
+            required_at[net] = result
+        return required_at[net]
+
+    location = {}
+
+    def fan_in(net):
+        if net in location:
+            return [location[net]]
+        if net in producer:
+            result = []
+            for item in producer[net][1]:
+                result += fan_in(item)
+            return result
+        cell = driver_cell(netlist, net)
+        return [places[cell]] if cell in places else []
+
+    def fan_out(net):
+        result = [places[cell] for cell, _, moved_net in moves if moved_net == net]
+        for out in consumers[net]:
+            result += [location[out]] if out in location else fan_out(out)
+        return result
+
+    # The gates that make the clear and the carry under it come first: the
+    # layout's timing of 1.1 holds the adder's carries with the write clear,
+    # so their estimated slack here understates them
+    critical = set()
+
+    def mark(net):
+        if net in producer and net not in critical:
+            critical.add(net)
+            for item in producer[net][1]:
+                mark(item)
+
+    mark(carry_new)
+    mark(clear)
+    order = sorted(gates, key=lambda gate: (gate[2] not in critical, require(gate[2]) - arrive(gate[2]), gate[2]))
+
+    used = set()
+    assignments = []
+    for function, nets, out in order:
+        inputs = []
+        for net in nets:
+            inputs += fan_in(net)
+        outputs = fan_out(out)
+        if not inputs or not outputs:
+            fail(f"gate to {out} has no placed connection")
+        centre_in = (sum(x for x, _ in inputs) / len(inputs), sum(y for _, y in inputs) / len(inputs))
+        centre_out = (sum(x for x, _ in outputs) / len(outputs), sum(y for _, y in outputs) / len(outputs))
+        centre = ((centre_in[0] + centre_out[0]) / 2, (centre_in[1] + centre_out[1]) / 2)
+        options = []
+        for index, (kind, roles) in enumerate(FORMS[function]):
+            for spare in spares:
+                if spare["kind"] == kind and spare["name"] not in used:
+                    distance = abs(spare["x"] - centre[0]) + abs(spare["y"] - centre[1])
+                    options.append((distance, index, spare["name"], spare, roles))
+        if not options:
+            fail(f"no free spare for {function}")
+        _, _, _, spare, roles = min(options, key=lambda option: option[:3])
+        used.add(spare["name"])
+        location[out] = (spare["x"], spare["y"])
+        inputs_by_pin = {}
+        for role, net in zip(roles, nets):
+            for pin in (role if isinstance(role, tuple) else (role,)):
+                inputs_by_pin[pin] = net
+        assignments.append((spare, inputs_by_pin, out, centre, function,
+                            require(out) - arrive(out)))
+
+    # The patched netlist against the new synthesis, every register
+    for spare, inputs, out, _, _, _ in assignments:
+        master, pins = netlist.cells[spare["name"]]
+        for pin, net in inputs.items():
+            old = pins[pin]
+            netlist.loads[old] = [load for load in netlist.loads[old] if load != (spare["name"], pin)]
+            pins[pin] = net
+            netlist.loads[net].append((spare["name"], pin))
+        pins["Y"] = out
+        netlist.driver[out] = (spare["name"], "Y")
+    for cell, pin, net in moves:
+        pins = netlist.cells[cell][1]
+        netlist.loads[pins[pin]] = [load for load in netlist.loads[pins[pin]] if load != (cell, pin)]
+        pins[pin] = net
+        netlist.loads[net].append((cell, pin))
+    patched = Model(netlist, directions, functions, "patched")
+    patched_ends = patched.endpoint_nets()
+    if set(new_ends) != set(patched_ends):
+        fail("the registers of the two netlists differ")
+    _, witnesses = read_witnesses(arguments.compare)
+    checks = [("biased to the read clear", BiasedStimulus(arguments.seed + 1)),
+              ("biased to the read clear", BiasedStimulus(arguments.seed + 2)),
+              ("near the comparison's witnesses", WitnessStimulus(1 << 14, witnesses, arguments.seed + 3)),
+              ("uniform", Uniform(arguments.seed + 4))]
+    for label, sim in checks:
+        new_values = new_model.evaluate(list(new_ends.values()), sim, sim.mask)
+        patched_values = patched.evaluate(list(patched_ends.values()), sim, sim.mask)
+        wrong = sorted(name for name in new_ends if new_values[new_ends[name]] != patched_values[patched_ends[name]])
+        if wrong:
+            fail(f"the patched netlist differs from the new synthesis at {len(wrong)} registers ({label}): "
+                 f"{' '.join(wrong[:8])}")
+
+    # Outputs
+    with open(arguments.tcl, "w") as handle:
+        handle.write("# Generated by scripts/eco2_select.py: spare cells wired to the layout's nets\n")
+        for _, _, out, _, _, _ in sorted(assignments, key=lambda item: int(item[2][len(arguments.prefix) + 1:])):
+            handle.write(f"eco_net {{{out}}}\n")
+        for spare, inputs, out, _, _, _ in assignments:
+            for pin in sorted(inputs):
+                handle.write(f"eco_connect {{{spare['name']}}} {pin} {{{inputs[pin]}}}\n")
+            handle.write(f"eco_connect {{{spare['name']}}} Y {{{out}}}\n")
+        for cell, pin, net in moves:
+            handle.write(f"eco_connect {{{cell}}} {pin} {{{net}}}\n")
+
+    groups = sorted({spare["group"] for spare, *_ in assignments})
+    head = []
+    for line in open(arguments.patch_report):
+        if line.startswith("fixes: "):
+            break
+        if line.strip():
+            head.append(line.rstrip("\n"))
+    head.append(f"the patched layout netlist equals the new synthesis at all {len(patched_ends)} registers on "
+                + ", ".join(f"{sim.mask.bit_length()} states {label}" for label, sim in checks)
+                + " (simulation; the proof is sign-off's equivalence check)")
+    head.append("")
+    head.append(f"read clear from {len(cover)} nets: " + " ".join(f"{net} ({arrival_ps:.1f} ps)"
+                                                              for arrival_ps, net, _ in cover))
+    head.append(f"tree: {tree_gates} gates to two inverted signals, joined with the inverted write clear "
+                f"{write_clear_n} by an OAI21 ({reach:.1f} ps by the 30 ps model, before the OAI21)")
+    head += record
+    head.append(f"spares used: {len(assignments)} in {len(groups)} groups ({' '.join(groups)})")
+    head.append("  spare group cell x_um y_um output inputs centre_x centre_y distance_um estimated_slack_ps")
+    for spare, inputs, out, centre, function, slack in assignments:
+        distance = abs(spare["x"] - centre[0]) + abs(spare["y"] - centre[1])
+        head.append(f"  {spare['name']} {spare['group']} {spare['master']} {spare['x']:.3f} {spare['y']:.3f} {out} "
+                    + ",".join(f"{pin}={net}" for pin, net in sorted(inputs.items()))
+                    + f" {centre[0]:.1f} {centre[1]:.1f} {distance:.1f} {slack:.1f}")
+    head.append(f"moved pins without a required time (ordered last): {' '.join(untimed) or 'none'}")
+    head.append(f"load pins moved: {len(moves)}")
+    head += [f"  {cell}/{pin} -> {net}" for cell, pin, net in moves]
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(head) + "\n")
+    print(f"eco2_select: {len(assignments)} spares in {len(groups)} groups ({' '.join(groups)}), "
+          f"{len(moves)} load pins moved")
+
+
+if __name__ == "__main__":
+    main()
