@@ -111,7 +111,11 @@ Open items
   least 20 spares in three groups and would leave an estimated 25.7 ps for
   all wire and load at the adder (``make eco2-bound``). A routed trial of
   such a patch, 25 spares in four groups, missed by 353.8 ps and rerouted
-  wiring up to M7 (``make eco2-tree-trial``).
+  wiring up to M7 (``make eco2-tree-trial``). A patch that takes the clear
+  near the registers, with a carry select at bit 4 of the ``dropped_count``
+  adder, needs 34 spares in seven groups and missed by 384.5 ps in a routed
+  trial (``make eco2-select-trial``), since only ``spare_g26`` lies beside
+  the adder.
 - ``signoff run --release`` was not run on 1.2, since the slack fails.
 - ``eco1_n052372`` keeps its old 4.42 um route towards the load that it
   lost as a branch without a pin (it costs the ID bit 9 ps of its

@@ -50,6 +50,9 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-25   e1447d9 ECO 2, sign-off      -189.0    -2,252    +7.5      n/r      0     11,398       ``eco2.rst``
    2026-12-25   e1447d9 clean, 1.0 and 1.1   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
    2026-12-25   e1447d9 clean, 1.2           -189.0    -2,252    +7.5      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, select, 1st   -403.9    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   824ded8 ECO 2, select bit 4  -384.5    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   824ded8 ECO 2, select bit 5  -654.7    n/r       +7.4       n/r      0     11,398       ``eco2.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

@@ -245,6 +245,8 @@ Three patches were tried, each on the same spares and all by
    four literals chosen by arrival, the signal    20     -407.5 ps         extracted
    moved onto the side inputs of the two slowest
    adder bits
+   the clear near the end points, carry select    34     -384.5 ps         extracted
+   at bit 4 (below, every touched net rerouted)
    ============================================== ====== ================= ============
 
 The third patch is made with ``--literals 4 --earliest --push critical``.
@@ -364,6 +366,98 @@ stage did before it kept old wiring above M4; run again after that change
 (commit e1447d9), it gave the same -353.8 ps and
 1,521.11 um.
 
+A clear taken near the end points
+---------------------------------
+
+The plan asks for the new gate to tap the late signal as close to its end
+point as the logic allows. In the patches above the clear enters where
+1.1's write clear did: at the count inputs of the ``dropped_count`` adder,
+so that it crosses the whole carry chain, and at the hold logic of the
+other two counters. ``make eco2-select-trial`` builds a patch that takes
+the clear, of either kind, near the registers instead
+(``scripts/eco2_select.py``):
+
+* ``bad_count`` and ``failed_count``: the inputs of the gate before each
+  register that the write clear already forces take the read clear as well
+  (the counter's keep term and its hold term, each through a NOR2, or a
+  NAND2 and an inverter, and for ``failed_count[0]`` one gate further
+  down). There the clear has about 400 ps to spare.
+* ``dropped_count``: under a clear the next value is the saturated sum of
+  the dropped list and the replace bit, and no net carries it, since the
+  adder adds the count in the same carry chain. So the patch selects the
+  carry. The count inputs of bits 0 to 3 no longer take any clear (their
+  mask gates go to a tie net); a multiplexer on the clear gives bit 4
+  either the adder's carry or that of the list and the replace bit alone
+  (r & e0 & e1 & e2 & e3, from a chain of spare gates); and the masks of
+  bits 4 to 7 take the clear, which they need only by 771 to 921 ps. The
+  low sums under a clear (e(j) xor r & e0 .. e(j-1)) come from spare XOR
+  gates on a second chain of the same products, and a multiplexer per bit
+  puts them on the sum input of the bit's last gate.
+* The read clear is made from the four nets of 1.1 that carry all 18
+  literals (``eco1_n040132``, the eight address bits, at 624.8 ps;
+  ``eco1_n040109``; ``_030858_``; ``_019708_``) and joined with the
+  inverted write clear by one OAI21, so that the clear of either kind
+  leaves ``spare_g26`` at 716 ps. The multiplexer of bit 4 needs it by
+  about 790 ps.
+
+The script's simulation finds the patched netlist equal to the 1.2
+synthesis at all 19,882 registers on four sets of states (two biased to the
+read clear, one near the comparison's witnesses, one uniform), and the
+patch goes through the metal-only stages in ``build/eco2_select``. On paper
+the structure has room: the carry into bit 4 is required at 805.5 ps in the
+1.1 timing, after the clear. The routed trials show what the spares cost:
+
+.. table:: Carry-select trials (func, SS, our session, every touched net routed anew)
+
+   ============================================ ====== ====== ======= ========== ===========
+   trial                                        spares groups touched wire (um)  worst setup
+   ============================================ ====== ====== ======= ========== ===========
+   select at bit 4 (``make eco2-select-trial``) 34     7      65      2,226.07   -384.5 ps
+   select at bit 5 (``ECO2_SELECT_BIT=5``)      39     8      73      2,840.33   -654.7 ps
+   select at bit 4, an earlier version of the   31     5      60      2,402.16   -403.9 ps
+   script: one product chain, and spares
+   chosen by the centres of the cones alone
+   ============================================ ====== ====== ======= ========== ===========
+
+From the first row's run::
+
+   eco2_select: 34 spares in 7 groups (spare_g06 spare_g16 spare_g25 spare_g26 spare_g35
+     spare_g36 spare_g46), 46 load pins moved
+   top routing layer: M4
+   highest changed layer: M7 (new wiring up to M4, removed wiring up to M7)
+   wire length of the touched nets: 2226.07 um
+   worst setup of the design, func slow: -384.5 ps, u_ranking.list_valid$_DFF_P_/QN
+     to u_host.dropped_count[7]$_DFF_P_/D
+   bad_count -126.3 to -142.9 ps, failed_count -122.4 to -193.6 ps,
+   reply_data[0] -52.1 ps, hold unchanged
+
+Every changed end point misses, and by more than with the default patch.
+The worst path is no longer the clear's. The list bit ``e2`` is driven by
+a NOR2xp33 in 1.1, and its new loads, gates of the product chain and the
+low sums in ``spare_g36``, ``spare_g16`` and ``spare_g06``, take its wire
+from 6.0 to 96.6 um and its load to 21.3 fF, which takes that gate 463 ps
+(``build/eco2_select/pnr/final_wiring.txt`` and a path report of the
+trial's layout). The other two
+counters miss through the copies of the clear that run to ``spare_g36``:
+the inverter in ``spare_g26`` that drives them sees 25.5 fF (94 ps), and a
+NAND2 in ``spare_g36`` with 25.7 fF takes 227 ps. The ID bit misses by
+52.1 ps because its two spares, which sat in ``spare_g26`` in the default
+patch, now lie in ``spare_g36`` and ``spare_g06``. Only ``spare_g26`` lies
+beside the adder, and its ten gates take the clear, the multiplexer of bit
+4 and part of the chain; the rest go to groups 25 to 60 um away, where a
+spare drives 8 to 26 fF of wire, and the nets of 1.1 that the patch reads
+carry that wire too. In the earlier version the chain crossed
+``spare_g36``, ``spare_g16`` and ``spare_g26``, each of its gates driving
+8 to 18 fF at 151 to 220 ps. Like the tree trial, these trials reroute
+wiring up to M7. With the old wiring above M4 kept, as in the release flow,
+the scratch session found no access point for seven pins: the kept
+wiring's second-layer shapes lie over the sum pins of the two full adders
+that anchor it and over pins that left it. So the trials route every
+touched net anew (``ECO2_SELECT_REUSE_ABOVE``).
+
+A carry select would need its dozen critical gates beside the adder and
+its taps on the nets of 1.1 buffered there; 1.1 placed one group of ten.
+
 Sign-off of the 1.2 layout
 --------------------------
 
@@ -459,6 +553,16 @@ What failed on the way
 * Two runs of make in parallel raced on the same content stamps and one
   deleted a stamp. The stamps were rewritten with their old content; the
   build was not affected, but make must not run twice at once in a build.
+* The carry-select trial first stopped in the scratch routing (``the kept
+  wiring of _050292_ has no via on its anchor eco1_100140/B``): the B pin
+  of a full adder lies on M2, and the kept wiring reaches it from above
+  without a first-layer via, so no via could be left out for the router.
+  The kept wiring is now anchored only at a pin that it reaches by a
+  first-layer via (the release build's files did not change); with the
+  shapes of ``_091871_/Y`` left out of the input, the step stops with ``no
+  covered pin is reached by a first-layer via``. The trial then found no
+  access point for seven pins under the kept wiring and routes every
+  touched net anew.
 * The coincidence probes ran in Verilator at first, because the four-state
   simulator failed the ``readback`` run at packet 21. The bench held
   ``core_rst_n`` low from time 0, and the flops with which each lane's
@@ -510,6 +614,10 @@ What was not run
 * A patch built from a new decode of the read went only as far as a routed
   trial (-353.8 ps, above). A decode ahead of the head multiplexer was not
   built.
+* The carry-select patch went only as far as routed trials (-384.5 ps at
+  best, above), with every touched net routed anew; one that keeps the old
+  wiring above M4 did not route, and none with buffered taps on the nets of
+  1.1 was built, for want of spares beside the adder.
 * A patch that keeps the old wiring of every touched net, also where it
   stays at or below M4 (see What failed on the way): those layers are cut
   again for the new wiring in any case.

@@ -145,9 +145,10 @@ patch equal to the 1.2 synthesis and passes `frozen` with the base layers
 and every layer from V4 up kept. Setup does not close: the read clear
 reaches the ripple adder of `dropped_count` after the write clear, which
 had only +42.1 ps in 1.1, and sign-off reads -189.0 ps (24 end points,
-func, SS). Three patches from the spares were tried and a fourth was
-routed as a trial, none meets it, and a metal-only change adds no cells,
-so 1.2 stops there. The miss stands in `signoff/pending`, and the run
+func, SS). Three patches from the spares were tried, and two more were
+routed as trials: a read clear rebuilt from the earliest nets, and a
+clear taken near the registers with a carry select in the adder. None
+meets it, and a metal-only change adds no cells, so 1.2 stops there. The miss stands in `signoff/pending`, and the run
 record is [runs/eco2.rst](runs/eco2.rst).
 
 | figure | limit | 1.1 | 1.2 |
@@ -200,8 +201,13 @@ Open items and known weaknesses:
   have an estimated 25.7 ps left for all wire and load at bit 0 of the
   adder (`make eco2-bound`). A routed trial of such a patch, 25 spares in
   four groups, missed by 353.8 ps and rerouted wiring up to M7 (`make
-  eco2-tree-trial`, runs/eco2.rst). The 1.2 Liberty models give
-  `core_clk` a minimum period of 1,213.0 ps at SS.
+  eco2-tree-trial`, runs/eco2.rst). A patch that takes the clear near the
+  registers instead, with a carry select at bit 4 of the adder, needs 34
+  spares in seven groups and missed by 384.5 ps in a routed trial (`make
+  eco2-select-trial`): only one group of ten spares lies beside the adder,
+  and the wire to the others slows the nets of 1.1 that the patch taps.
+  The 1.2 Liberty models give `core_clk` a minimum period of 1,213.0 ps at
+  SS.
 - The 1.1 ECO's margin rests on the ripple carry of `dropped_count`
   (+23.2 ps in the layout tool, +42.1 ps in sign-off), which leaves no room
   for a later change of the clear in metal. There is no spare flop.
@@ -272,6 +278,8 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
                                             # the 1.1 nets could arrive
     make eco2-tree-trial                    # routed trial of a clear rebuilt
                                             # from those nets (fails timing)
+    make eco2-select-trial                  # routed trial of a clear taken
+                                            # near the registers (fails timing)
 
 `SIGNOFF_ARGS` goes to every sign-off run, `ECO_SIGNOFF_ARGS` and
 `ECO2_SIGNOFF_ARGS` to one ECO's alone. `make ci` also runs `lock`,
