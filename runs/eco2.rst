@@ -230,8 +230,9 @@ loads over the old tree, which was drawn from the AND3 driver and not from
 the AO22 spare, and ``eco1_n052372`` carries its old route as a branch
 without a pin, which costs the ID bit 9.0 ps of its 171.0.
 
-Three patches were tried, each on the same spares and all by
-``scripts/eco2_patch.py``:
+Three patches were made by ``scripts/eco2_patch.py``, the default one
+routed in two ways; the last row is the carry-select trial of
+``scripts/eco2_select.py`` (see A clear taken near the end points):
 
 .. table:: Attempts
 
@@ -249,13 +250,14 @@ Three patches were tried, each on the same spares and all by
    at bit 4 (below, every touched net rerouted)
    ============================================== ====== ================= ============
 
-The third patch is made with ``--literals 4 --earliest --push critical``.
+The patch with 20 spares is made with ``--literals 4 --earliest --push
+critical``.
 
 The first row came from an earlier version of the script, which chose
 literals without timing (``_030889_``, at 753 ps, and ``_050323_``), and was
 timed in a scratch session on the 1.1 parasitics with the new nets
-unannotated, so its figure is optimistic. The third patch
-needs spares from five groups up to 53 um apart, and its long nets cost
+unannotated, so its figure is optimistic. The patch with 20 spares
+needs them from five groups up to 53 um apart, and its long nets cost
 more than the earlier literals gain.
 
 How early the read clear can arrive
@@ -405,7 +407,10 @@ synthesis at all 19,882 registers on four sets of states (two biased to the
 read clear, one near the comparison's witnesses, one uniform), and the
 patch goes through the metal-only stages in ``build/eco2_select``. On paper
 the structure has room: the carry into bit 4 is required at 805.5 ps in the
-1.1 timing, after the clear. The routed trials show what the spares cost:
+1.1 timing, after the clear. The routed trials, run at commit 824ded8 on
+the working build, whose 1.1 layout matches the release digest (the
+earlier version in the working tree before it), show what the spares
+cost:
 
 .. table:: Carry-select trials (func, SS, our session, every touched net routed anew)
 
