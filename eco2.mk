@@ -129,8 +129,47 @@ $(ECO2_BOUND)/bound.txt: $(STAMPS)/eco2_bound.sum
 	  --timing $(ECO2_NET_TIMING) --pins $(@D)/pin_timing.txt > $@.new
 	mv $@.new $@
 
+# The release patch
+# The default patch above ORs the read clear into the write clear, whose
+# loads zero the count inputs of the dropped_count adder, so the clear
+# crosses the whole carry chain and misses setup by about 190 ps.
+# scripts/eco2_select.py takes the clear of either kind near the end points
+# instead: a carry select at bit ECO2_SELECT_BIT of the adder, the low sums
+# under a clear from spare XORs, the other two counters' clear from the
+# inverted write clear's loads, the clear's critical gates in the group
+# beside the adder. It reads the default patch for the write clear and the
+# ID fix, and the 1.1 timing of the pins near the counters.
+ECO2_SELECT_BIT := 4
+ECO2_RELEASE_DIR := $(ECO2_DIR)/select
+ECO2_RELEASE_TCL := $(ECO2_RELEASE_DIR)/patch.tcl
+ECO2_RELEASE_REPORT := $(ECO2_RELEASE_DIR)/patch.txt
+STAMP_FILES_eco2_release_patch = scripts/eco2_select.py scripts/eco2_bound.py scripts/eco2_patch.py scripts/eco2_tree.py \
+  scripts/eco_patch.py scripts/pin_timing.tcl constraints/func.sdc $(ECO2_PATCH_TCL) $(ECO2_PATCH_DIR)/patch.txt \
+  $(ECO2_SYNTH) $(ECO2_BASE)/final.v $(ECO2_BASE)/final.def $(ECO2_BASE)/final.spef $(ECO2_BASE)/spares.txt \
+  $(ECO2_NET_TIMING)
+STAMP_TEXT_eco2_release_patch = $(ECO2) $(ECO2_SELECT_BIT) $(LAYOUT_VERSION)
+$(STAMPS)/eco2_release_patch.sum: $(ECO2_PATCH_TCL) $(ECO2_SYNTH) $(ECO2_BASE)/final.spef $(ECO2_NET_TIMING)
+
+.PHONY: eco2-release-patch
+eco2-release-patch: $(ECO2_RELEASE_TCL)
+
+$(ECO2_RELEASE_TCL): $(STAMPS)/eco2_release_patch.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 scripts/eco2_select.py pins --layout $(ECO2_BASE)/final.v --lef $(ECO_LEFS) --out $(@D)/pins.txt
+	DEF=$(ECO2_BASE)/final.def SPEF=$(ECO2_BASE)/final.spef MODE=func CORNER=slow PINS=$(@D)/pins.txt \
+	  REPORT=$(@D)/pin_timing.txt $(TIME_SESSION) scripts/pin_timing.tcl \
+	  > $(@D)/pin_timing.log 2>&1 || { tail -20 $(@D)/pin_timing.log; exit 1; }
+	python3 scripts/eco2_select.py patch --layout $(ECO2_BASE)/final.v --new $(ECO2_SYNTH) --def $(ECO2_BASE)/final.def \
+	  --spares $(ECO2_BASE)/spares.txt --liberty $(ECO2_LIBERTY) --lef $(ECO_LEFS) --timing $(ECO2_NET_TIMING) \
+	  --pins $(@D)/pin_timing.txt --patch $(ECO2_PATCH_TCL) --patch-report $(ECO2_PATCH_DIR)/patch.txt \
+	  --compare $(ECO2_DIR)/compare/compare_* --prefix $(ECO2)_ --select-bit $(ECO2_SELECT_BIT) \
+	  --tcl $@.new --report $(ECO2_RELEASE_REPORT) > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(@D)/patch.log
+
 # Metal-only layout
-# The patch rewires spare cells on the final 1.1 database. Only the nets whose
+# The release patch rewires spare cells on the final 1.1 database. Only the nets whose
 # pins changed lose their wiring; they are routed in a scratch session where
 # every other net is held as special wiring, on the lowest top layer that
 # routes clean, and spliced back into the patched DEF.
@@ -140,9 +179,9 @@ ECO2_THREADS := 4
 
 .PHONY: eco2-patched eco2-final eco2-extract eco2-gds
 
-STAMP_FILES_eco2_patched = flow/eco2_patch.tcl flow/settings.tcl flow/config.mk $(ECO2_START) $(ECO2_PATCH_TCL)
+STAMP_FILES_eco2_patched = flow/eco2_patch.tcl flow/settings.tcl flow/config.mk $(ECO2_START) $(ECO2_RELEASE_TCL)
 STAMP_TEXT_eco2_patched = $(LAYOUT_VERSION) $(ECO2_THREADS)
-$(STAMPS)/eco2_patched.sum: $(ECO2_START) $(ECO2_PATCH_TCL)
+$(STAMPS)/eco2_patched.sum: $(ECO2_START) $(ECO2_RELEASE_TCL)
 
 eco2-patched: $(ECO2_PNR)/13_patched.def
 
@@ -160,7 +199,7 @@ $(ECO2_DIR)/start_checked.txt: $(ECO2_START) $(ECO_PNR)/final.def $(ECO_GDS) $(R
 
 $(ECO2_PNR)/13_patched.def: $(STAMPS)/eco2_patched.sum | $(ECO2_DIR)/start_checked.txt
 	@mkdir -p $(@D)
-	RESULTS_DIR=$(ECO2_PNR) ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_PATCH_TCL) $(LAYOUT) flow/eco2_patch.tcl \
+	RESULTS_DIR=$(ECO2_PNR) ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_RELEASE_TCL) $(LAYOUT) flow/eco2_patch.tcl \
 	  > $(ECO2_PNR)/13_patched.log 2>&1 || { tail -20 $(ECO2_PNR)/13_patched.log; exit 1; }
 	cat $(ECO2_PNR)/13_patched_record.txt
 
@@ -171,7 +210,14 @@ $(ECO2_PNR)/13_patched.def: $(STAMPS)/eco2_patched.sum | $(ECO2_DIR)/start_check
 # old wiring reached above the new wiring keep their masks.
 # Wiring up to ECO2_REUSE_ABOVE is drawn anew anyway, since the new wiring
 # needs those layers, so only wiring that reaches above it is kept.
-ECO2_REUSE_ABOVE := M4
+# The release patch touches 71 nets, and with their wiring above M4 kept
+# five pins had no access point in the scratch session (FA sum outputs,
+# final gates' sum inputs and the write clear's inverter, under kept
+# shapes of other nets), on every top layer up to M7. So the release
+# routes every touched net anew: wiring is kept only above M9, which none
+# has, and the masks up to M7 are cut again (the frozen layers of the 1.2
+# configuration start at V7).
+ECO2_REUSE_ABOVE := M9
 STAMP_FILES_eco2_reuse = scripts/eco2_wiring.py $(ECO_PNR)/final.def $(addprefix $(ECO2_PNR)/13_patched, .def _nets.txt _pins.txt _vias.txt)
 STAMP_TEXT_eco2_reuse = $(ECO2) $(ECO2_REUSE_ABOVE)
 $(STAMPS)/eco2_reuse.sum: $(ECO2_PNR)/13_patched.def
@@ -256,10 +302,15 @@ ECO2_SLACK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_COR
 
 # The 1.2 views, from its final layout, with the spare list marking the
 # spares it used and the list of masks to cut again
-eco2-views: $(ECO2_DIR)/pnr/spares.txt $(ECO2_DIR)/masks.txt
+eco2-views: $(ECO2_DIR)/pnr/spares.txt $(ECO2_DIR)/masks.txt $(ECO2_DIR)/spares_used.txt
 	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO2_DIR)/views VIEW_SOURCE=$(ECO2_DIR)/pnr \
 	  VIEW_GDS=$(ECO2_GDS) VIEW_SPARES=$(ECO2_DIR)/pnr/spares.txt VIEW_STAMP=$(ECO2)_views
 	cp $(ECO2_DIR)/masks.txt $(ECO2_DIR)/views/$(TOP).masks.txt
+
+# The spares that the patch used, with group, place and longest new net
+$(ECO2_DIR)/spares_used.txt: $(ECO2_RELEASE_REPORT) $(ECO2_PNR)/final.odb scripts/eco2_spare_record.py
+	python3 scripts/eco2_spare_record.py --report $(ECO2_RELEASE_REPORT) --wiring $(ECO2_PNR)/final_wiring.txt --out $@.new
+	mv $@.new $@
 
 eco2-own-checks: eco2-source
 	status=0; \
@@ -342,8 +393,8 @@ eco2-aims: eco2-source
 # Pictures of the change for the documents, committed; remake them with
 # make eco2-doc-images. The used spares are yellow and the cells whose pins
 # moved onto their outputs cyan.
-ECO2_USED = $(shell awk '/^spares used/{on=1; next} /^load pins moved/{on=0} on && $$1 ~ /^spare_/ {print $$1}' $(ECO2_PATCH_DIR)/patch.txt)
-ECO2_MOVED = $(shell awk '/^load pins moved/{on=1; next} on && NF == 3 {split($$1, part, "/"); print part[1]}' $(ECO2_PATCH_DIR)/patch.txt | sort -u)
+ECO2_USED = $(shell awk '/^spares used/{on=1; next} /^load pins moved/{on=0} on && $$1 ~ /^spare_/ {print $$1}' $(ECO2_RELEASE_REPORT))
+ECO2_MOVED = $(shell awk '/^load pins moved/{on=1; next} on && NF == 3 {split($$1, part, "/"); print part[1]}' $(ECO2_RELEASE_REPORT) | sort -u)
 
 .PHONY: eco2-doc-images
 eco2-doc-images: $(ECO2_PNR)/final.def flow/eco_image.tcl scripts/eco_picture.py
@@ -397,18 +448,13 @@ eco2-tree-trial: eco2-bound $(ECO2_SYNTH) $(ECO2_PATCH_DIR)/endpoints.txt | $(EC
 	tail -2 $(ECO2_TREE)/pnr/final_wiring.txt
 	python3 scripts/endpoint_summary.py $(ECO2_TREE)/endpoints_func_*.rpt | tee $(ECO2_TREE)/endpoints.txt
 
-# Trial of a clear taken near the end points
-# scripts/eco2_select.py releases the low count inputs of the dropped_count
-# adder from the clear, selects the carry into bit ECO2_SELECT_BIT and the
-# low sums under a clear with spare gates, and gives the clear to the final
-# gates of the other two counters. The patch goes through the metal-only
-# stages of the release flow in a folder of its own, and the changed end
-# points are timed at SS and FF. It is not part of the release flow, and
-# nothing else reads its results. Every touched net is routed anew
-# (ECO2_SELECT_REUSE_ABOVE): with the old wiring above M4 kept, seven pins
-# had no access point in the scratch session.
+# Trial of the release patch with other settings
+# scripts/eco2_select.py, as in the release patch, taken through the
+# metal-only stages in a folder of its own and timed at SS and FF, for
+# another select bit (make eco2-select-trial ECO2_SELECT_BIT=5) or another
+# wiring kept (ECO2_SELECT_REUSE_ABOVE=M4). It is not part of the release
+# flow, and nothing else reads its results.
 ECO2_SELECT := build/eco2_select
-ECO2_SELECT_BIT := 4
 ECO2_SELECT_REUSE_ABOVE := M9
 
 .PHONY: eco2-select-trial

@@ -55,13 +55,15 @@ COUNTERS = ("dropped_count", "bad_count", "failed_count")
 DROPS = "u_ranking.drops_q"
 LIST_VALID = "u_ranking.list_valid"
 SELECT_BIT = 4
+FAR_GROUPS = 7
 
 # Spare functions that make each gate, with the pins that its inputs take in
 # order; a tuple of pins takes one input on all of them, and pins left out
 # stay on the group's tie net (low)
 FORMS = {
-    "INV": [("INV", ("A",)), ("NOR2", (("A", "B"),)), ("NAND2", (("A", "B"),))],
-    "BUF": [("BUF", ("A",))],
+    "INV": [("INV", ("A",)), ("NOR2", (("A", "B"),)), ("NAND2", (("A", "B"),)), ("AOI21", (("A1", "A2", "B"),)),
+            ("OAI21", (("A1", "B"),))],
+    "BUF": [("BUF", ("A",)), ("AO22", (("A1", "A2"),))],
     "NAND2": [("NAND2", ("A", "B")), ("AOI21", ("A1", "A2")), ("OAI21", ("A1", "B"))],
     "NOR2": [("NOR2", ("A", "B")), ("AOI21", (("A1", "A2"), "B"))],
     "OAI21": [("OAI21", ("A1", "A2", "B"))],
@@ -204,6 +206,7 @@ def main():
     parser.add_argument("--compare", nargs="+")
     parser.add_argument("--prefix", default="eco2_")
     parser.add_argument("--select-bit", type=int, default=SELECT_BIT)
+    parser.add_argument("--far-groups", type=int, default=FAR_GROUPS)
     parser.add_argument("--seed", type=int, default=5)
     arguments = parser.parse_args()
 
@@ -348,28 +351,198 @@ def main():
 
     upper, lower = net_of(signals[0]), net_of(signals[1])
     clear = builder.gate("OAI21", [upper, lower, write_clear_n])
-    clear_n = builder.gate("INV", [clear])
-    clear_late = builder.gate("INV", [clear_n])
-    clear_late_n = builder.gate("INV", [clear_late])
+    clear_tree = [out for _, _, out in builder.gates]
+    # The inverted clear serves the carry multiplexer and the loads of the
+    # inverted write clear; a buffer takes the clear to the multiplexers of
+    # the low sums, which lie in other groups, so that their wire stays off
+    # the critical nets
+    # The inverted clear from the read clear alone (a NOR2 of the tree's two
+    # signals) and the write clear, so that it does not wait for the clear;
+    # a copy of the clear for the count masks, and a buffer for the far
+    # multiplexers, keep the clear's own load small
+    read_clear = builder.gate("NOR2", [upper, lower], "read")
+    clear_n = builder.gate("NOR2", [write_clear, read_clear], "clear_n")
+    clear_masks = builder.gate("INV", [clear_n], "masks")
+    clear_far = builder.gate("BUF", [clear], "select")
 
-    # Carry select at bit K
-    # Two chains of the products: one for the carry into bit K alone, which
-    # is on the critical path, and one for the low sums, so that their loads
-    # stay off the first
+    timing = {}
+    for line in open(arguments.timing):
+        words = line.split()
+        timing[words[0]] = max(float(words[1]), float(words[2]))
+    required = {}
+    for line in open(arguments.pins):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5:
+            fail(f"unparsed line in {arguments.pins}: {line.strip()}")
+        required[words[0]] = float(words[4])
+
+    # bad_count and failed_count: every load of the inverted write clear
+    # takes the inverted clear. Where such a load's output leads to pins
+    # with little slack in 1.1, those pins take a copy of that gate from a
+    # spare NOR2 on the clear, so that the copy's few loads, not the gate's
+    # many, set the clear's delay there
+    hold_copies = []
+    places = read_places(def_file)
+
+    def strength(cell):
+        """Drive of a cell from its master's size suffix: x1 is 1, xp67 0.67"""
+        match = re.search(r"x(p?)(\d+)_", netlist.cells[cell][0])
+        if not match:
+            return 0.0
+        return float("0." + match.group(2)) if match.group(1) else float(match.group(2))
+
+    def equivalent(net, polarity, here, radius=30.0, exclude=()):
+        """A net within the radius of a point, driven by a buffer or an
+        inverter of size 2 or more, that carries the net's value (polarity
+        +1) or its complement (-1); the nearest, or None"""
+        wanted = value(net) if polarity > 0 else ~value(net) & mask
+        found = []
+        for cell, (master, pins) in netlist.cells.items():
+            if cell not in places or not re.match(r"(BUF|INV)", master) or strength(cell) < 2:
+                continue
+            if math.dist(places[cell], here) > radius:
+                continue
+            out = pins.get("Y")
+            if out and out not in exclude and value(out) == wanted:
+                found.append((math.dist(places[cell], here), out))
+        return min(found)[1] if found else None
+
+    candidates = set()
+    for pin in cone_pins(netlist, directions, 3):
+        cell, pin_name = pin.rsplit("/", 1)
+        candidates.add(netlist.cells[cell][1][pin_name])
+    candidates = sorted(candidates)
+    candidate_values = model.evaluate(candidates, stimulus, mask, values={})
+    for cell, pin in sorted(netlist.loads[write_clear_n]):
+        moves.append((cell, pin, clear_n))
+        master = netlist.cells[cell][0]
+        if not master.startswith("AND2"):
+            continue
+        output = netlist.cells[cell][1]["Y"]
+        slacks = {}
+        for load, load_pin in netlist.loads[output]:
+            key = f"{load}/{load_pin}"
+            if key in required and output in timing:
+                slacks[(load, load_pin)] = required[key] - timing[output]
+        if not slacks:
+            continue
+        worst = min(slacks.values())
+        if worst > 150.0:
+            continue
+        other = [net for name, net in inputs_of(netlist, directions, cell).items() if name != pin][0]
+        wanted = ~value(other) & mask
+        complements = [net for net in candidates if candidate_values[net] == wanted]
+        if not complements:
+            fail(f"no net near the counters carries the complement of {other}")
+        here = places[cell]
+
+        def distance_to(net):
+            pins = [driver_cell(netlist, net)] + [load for load, _ in netlist.loads[net]]
+            return min(math.dist(places[item], here) for item in pins if item in places)
+
+        complement = min(complements, key=lambda net: (distance_to(net), net))
+        strong_complement = equivalent(complement, 1, here)
+        if strong_complement:
+            complement = strong_complement
+        copy = builder.gate("NOR2", [complement, clear], "hold")
+        hold_copies.append(copy)
+        for (load, load_pin), slack in sorted(slacks.items()):
+            if slack < worst + 10.0:
+                moves.append((load, load_pin, copy))
+        record.append(f"{cell}: inputs on the inverted clear; its pins within 10 ps of its worst slack in 1.1 "
+                      f"({worst:.1f} ps) take a NOR2 of {complement} and the clear")
+
+    # dropped_count: carry select at bit K
     replace = bits[0]["replace"]
-    products = [replace]
+
+    def strong(signal, tag):
+        """The signal, or a copy of its driver on a spare where that driver
+        is a NAND2 or NOR2 of the weakest size or a small inverter, so that
+        new loads stay off it"""
+        net, polarity = signal
+        cell = driver_cell(netlist, net)
+        master = netlist.cells[cell][0] if cell else ""
+        kind = re.match(r"[A-Z]+\d*", master).group(0) if cell else ""
+        pins = inputs_of(netlist, directions, cell) if cell else {}
+        if "xp33" in master and kind in ("NOR2", "NAND2"):
+            return (builder.gate(kind, [pins["A"], pins["B"]], tag), polarity)
+        if kind == "INV" and re.match(r"INV(x1|xp)", master):
+            return (builder.gate("INV", [pins["A"]], tag), polarity)
+        return signal
+
+    # The chain takes copies of weak drivers; the low sums take the nets
+    # themselves, or a copy of their own for the weakest
+    events = [strong(bits[bit]["event"], "copy") for bit in range(select)]
+    sources = [strong(replace, "copy")] + events
+    # The replace bit's inverter also drives the adder's bit 0: the low sum of
+    # bit 0 takes a strong net of the same value or its complement, where
+    # one lies near
+    replace_cell = driver_cell(netlist, replace[0])
+    replace_sum = replace
+    for sign in (1, -1):
+        other = equivalent(replace[0], sign, places[replace_cell], 40.0,
+                           exclude={replace[0]} | set(inputs_of(netlist, directions, replace_cell).values()))
+        if other:
+            replace_sum = (other, replace[1] * sign)
+            record.append(f"low sum of bit 0: the replace bit from {other} ({'same' if sign > 0 else 'complement'})")
+            break
+    sum_sources = [replace_sum] + [bits[bit]["event"] if "xp33" not in netlist.cells[
+        driver_cell(netlist, bits[bit]["event"][0])][0] else strong(bits[bit]["event"], f"sum{bit}")
+        for bit in range(select)]
+
+    # One ripple chain of the products r & e0 & .. & e(j) serves the carry
+    # into bit K (its last product) and the low sums (the others); its
+    # inputs arrive by 522 ps and the carry is needed by about 805 ps
+    products = [sources[0]]
+    chain_start = len(builder.gates)
     for bit in range(select):
-        products.append(builder.and2(products[-1], bits[bit]["event"], "carry"))
-    sum_products = [replace]
-    for bit in range(select - 1):
-        sum_products.append(builder.and2(sum_products[-1], bits[bit]["event"], "sum"))
+        products.append(builder.and2(products[-1], events[bit], "chain"))
     target = bits[select]
     carry_pin, carry_net = target["carry"]
     carry_polarity = target["polarity"]
     chosen = builder.polarized(products[select], carry_polarity)
+    chain_gates = [out for _, _, out in builder.gates[chain_start:]]
+    copies = [out for function, nets, out in builder.gates if out not in chain_gates and
+              any(out == source[0] for source in sources)]
     carry_new = builder.gate("MUX", [clear, chosen[0], clear_n, carry_net])
     moves.append((target["adder"], carry_pin, carry_new))
+    # The multiplexer of a low bit takes the full adder's sum output over the
+    # wire to its group, and a full adder's sum output is weak, the slowest
+    # threshold most. The bits whose sums are weakest (slowest threshold,
+    # then least slack in 1.1) share the nearest free group: one takes its
+    # AO22, one a multiplexer of three NAND2 and one of three NOR2, with one
+    # inverted select; the last bit takes an AO22 of another group
+    def sum_weakness(bit):
+        entry = bits[bit]
+        master = netlist.cells[entry["adder"]][0]
+        pin = f"{entry['final']}/{entry['sum_pin']}"
+        slack = required.get(pin, 1e4) - timing.get(entry["sum"], 0.0)
+        return (0 if master.endswith("_R") else 1, slack, bit)
+
+    sum_rank = sorted(range(select), key=sum_weakness)
+    styles = {bit: ("AO22", "NAND", "NOR")[rank] if rank < 3 else "AO22" for rank, bit in enumerate(sum_rank)}
+    cluster = [bit for bit in sum_rank[:3]]
+    cluster_outs = []
+    cluster_select_n = None
+    xor_parts = {}
+    mux_parts = {}
+    bit_gates = {}
     tie = None
+    sum_muxes = []
+    isolators = []
+    # The low sum whose list bit is the chain's input with the least slack
+    # in 1.1 takes it through a buffer beside the chain
+    event_slack = {}
+    for bit in range(1, select):
+        net = bits[bit]["event"][0]
+        if sum_sources[bit + 1][0] != net or events[bit][0] != net:
+            continue
+        pins = [f"{cell}/{pin}" for cell, pin in netlist.loads[net] if f"{cell}/{pin}" in required]
+        if pins and net in timing:
+            event_slack[bit] = min(required[pin] for pin in pins) - timing[net]
+    isolated_event = min(event_slack, key=lambda bit: (event_slack[bit], bit)) if event_slack else None
     for bit, entry in enumerate(bits):
         if bit < select:
             if tie is None:
@@ -383,123 +556,55 @@ def main():
                 tie = outputs[0]
             moves.append((entry["mask"], entry["mask_pin"], tie))
             sum_polarity = -entry["polarity"]
-            under_clear = builder.xor(entry["event"], sum_products[bit], sum_polarity)
-            new_sum = builder.gate("MUX", [clear_late, under_clear[0], clear_late_n, entry["sum"]])
+            event = sum_sources[bit + 1]
+            own = [event[0]] if event[0] != bits[bit]["event"][0] else []
+            if bit == isolated_event:
+                event = (builder.gate("BUF", [event[0]], f"event{bit}"), event[1])
+                isolators.append(event[0])
+            # the chain's product through an inverter of its own, so that
+            # the far XOR's wire stays off the chain
+            # (inverters and buffers in turn, as a group has two inverters)
+            if bit:
+                if bit % 2:
+                    product = builder.invert(products[bit], f"iso{bit}")
+                else:
+                    product = (builder.gate("BUF", [products[bit][0]], f"iso{bit}"), products[bit][1])
+                isolators.append(product[0])
+            else:
+                product = sum_sources[0]
+            first = len(builder.gates)
+            under_clear = builder.xor(event, product, sum_polarity)
+            xor_parts[bit] = own + [out for _, _, out in builder.gates[first:]]
+            first = len(builder.gates)
+            if bit in cluster:
+                if cluster_select_n is None:
+                    cluster_select_n = builder.gate("INV", [clear_far], "select_cluster")
+                select_n = cluster_select_n
+            else:
+                select_n = builder.gate("INV", [clear_far], f"select{bit}")
+            if styles[bit] == "AO22":
+                new_sum = builder.gate("MUX", [clear_far, under_clear[0], select_n, entry["sum"]])
+            elif styles[bit] == "NAND":
+                new_sum = builder.gate("NAND2", [builder.gate("NAND2", [clear_far, under_clear[0]], f"mux{bit}"),
+                                                 builder.gate("NAND2", [select_n, entry["sum"]], f"mux{bit}")],
+                                       f"mux{bit}")
+            else:
+                new_sum = builder.gate("NOR2", [builder.gate("NOR2", [select_n, under_clear[0]], f"mux{bit}"),
+                                                builder.gate("NOR2", [clear_far, entry["sum"]], f"mux{bit}")],
+                                       f"mux{bit}")
+            mux_parts[bit] = [out for _, _, out in builder.gates[first:]]
+            if bit in cluster:
+                cluster_outs += mux_parts[bit]
+            sum_muxes.append(new_sum)
+            bit_gates[bit] = own + [out for _, _, out in builder.gates[first:]]
             moves.append((entry["final"], entry["sum_pin"], new_sum))
         else:
-            moves.append((entry["mask"], entry["mask_pin"], clear))
+            moves.append((entry["mask"], entry["mask_pin"], clear if bit == select else clear_masks))
     record.append(f"dropped_count: carry select at bit {select}; masks of bits 0 to {select - 1} tied low "
                   f"({tie}), masks of bits {select} to 7 on the clear")
 
-    # bad_count and failed_count: the final gates' inputs that the write
-    # clear forces take the clear too, one level down where needed
     new_model = Model(Netlist(arguments.new, directions), directions, functions, "new")
     new_ends = new_model.endpoint_nets()
-    read_clear_value = mask
-    for _, net, implied in cover:
-        carried = value(net.lstrip("!"))
-        read_clear_value &= (~carried & mask) if net.startswith("!") else carried
-    clear_value = read_clear_value | value(write_clear)
-    biased = BiasedStimulus(arguments.seed + 7)
-
-    derived = {}
-
-    def gated(net, kind):
-        key = (net, kind)
-        if key not in derived:
-            source = driver_cell(netlist, net)
-            complement = None
-            if source and kind_of(netlist, source).startswith("INV"):
-                complement = inputs_of(netlist, directions, source)["A"]
-            else:
-                taken = {(cell, pin) for cell, pin, _ in moves}
-                for cell, pin in netlist.loads[net]:
-                    if kind_of(netlist, cell).startswith("INV") and (cell, pin) not in taken:
-                        complement = netlist.cells[cell][1]["Y"]
-                        break
-            if kind == "and":
-                if complement:
-                    derived[key] = builder.gate("NOR2", [complement, clear_late])
-                else:
-                    derived[key] = builder.gate("INV", [builder.gate("NAND2", [net, clear_late_n])])
-            else:
-                if complement:
-                    derived[key] = builder.gate("NAND2", [complement, clear_late_n])
-                else:
-                    derived[key] = builder.gate("INV", [builder.gate("NOR2", [net, clear_late])])
-        return derived[key]
-
-    def vector(net, kind, sim):
-        base = model.evaluate([net], sim, sim.mask, values={})[net]
-        if kind == "and":
-            return base & ~sim_clear(sim) & sim.mask
-        return base | sim_clear(sim)
-
-    clear_cache = {}
-
-    def sim_clear(sim):
-        if id(sim) not in clear_cache:
-            values = model.evaluate([net.lstrip("!") for _, net, _ in cover] + [write_clear], sim, sim.mask, values={})
-            result = sim.mask
-            for _, net, _ in cover:
-                carried = values[net.lstrip("!")]
-                result &= (~carried & sim.mask) if net.startswith("!") else carried
-            clear_cache[id(sim)] = result | values[write_clear]
-        return clear_cache[id(sim)]
-
-    for counter in COUNTERS[1:]:
-        for bit in range(8):
-            register = counter_register(netlist, counter, bit)
-            d_net = netlist.cells[register][1]["D"]
-            final = driver_cell(netlist, d_net)
-            level_two = [driver_cell(netlist, net) for net in inputs_of(netlist, directions, final).values()]
-            level_two = [cell for cell in level_two
-                         if cell and not SEQUENTIAL.match(netlist.cells[cell][0]) and len(netlist.loads[
-                             netlist.cells[cell][1].get("Y", "")]) <= 4]
-            done = False
-            for cells, kinds in (([final], ("and",)), ([final], ("and", "or")),
-                                 ([final] + level_two, ("and",)), ([final] + level_two, ("and", "or"))):
-                plan = []
-                for cell in cells:
-                    for pin, net in sorted(inputs_of(netlist, directions, cell).items()):
-                        if net == write_clear:
-                            plan.append((cell, pin, net, "clear"))
-                        elif net == write_clear_n:
-                            plan.append((cell, pin, net, "clear_n"))
-                        else:
-                            under = value(net, forced)
-                            if "and" in kinds and not under and value(net) not in (0,):
-                                plan.append((cell, pin, net, "and"))
-                            elif "or" in kinds and under == mask and value(net) != mask:
-                                plan.append((cell, pin, net, "or"))
-                good = True
-                for sim in (biased, stimulus):
-                    overrides = {}
-                    for cell, pin, net, kind in plan:
-                        if kind == "clear":
-                            overrides[(cell, pin)] = sim_clear(sim)
-                        elif kind == "clear_n":
-                            overrides[(cell, pin)] = ~sim_clear(sim) & sim.mask
-                        else:
-                            overrides[(cell, pin)] = vector(net, kind, sim)
-                    got = model.evaluate([d_net], sim, sim.mask, values={}, overrides=overrides)[d_net]
-                    want = new_model.evaluate([new_ends[register]], sim, sim.mask, values={})[new_ends[register]]
-                    if got != want:
-                        good = False
-                        break
-                if good:
-                    for cell, pin, net, kind in plan:
-                        if kind == "clear":
-                            moves.append((cell, pin, clear_late))
-                        elif kind == "clear_n":
-                            moves.append((cell, pin, clear_late_n))
-                        else:
-                            moves.append((cell, pin, gated(net, kind)))
-                    record.append(f"{counter}[{bit}]: {len(plan)} pins in {len(cells)} cells take the clear")
-                    done = True
-                    break
-            if not done:
-                fail(f"no rewiring of the final gates of {counter}[{bit}] takes the clear")
 
     # The other fixes of the default patch, on new net names
     clear_cone = {clear_net}
@@ -516,6 +621,7 @@ def main():
     for cell in sorted(old_outputs, key=lambda cell: int(old_outputs[cell][len(arguments.prefix) + 1:])):
         if old_outputs[cell] not in clear_cone:
             renamed[old_outputs[cell]] = builder.fresh()
+    kept = []
     for cell in sorted(old_outputs, key=lambda cell: int(old_outputs[cell][len(arguments.prefix) + 1:])):
         out = old_outputs[cell]
         if out in clear_cone:
@@ -528,6 +634,7 @@ def main():
             fail(f"kept gate {cell} of kind {kind} is not handled")
         builder.gates.append((kind, [renamed.get(old_gates[cell][role], old_gates[cell][role]) for role in order],
                               renamed[out]))
+        kept.append(renamed[out])
     for cell, pin, net in old_moves:
         if net not in clear_cone:
             moves.append((cell, pin, renamed[net]))
@@ -537,21 +644,14 @@ def main():
     if len(set(moved)) != len(moved):
         fail("a pin is moved twice")
 
-    # Spares, the gates with the least estimated time first
+    # Spares. The gates on the clear's critical paths (its tree, the clear,
+    # its inverse and buffer, the carry multiplexer, the copies for the
+    # counters' holds) and the kept fixes of the default patch take the
+    # group nearest the adder, real functions first; the rest take the
+    # free spare nearest the centre of what they join, the carry chain
+    # first, then the low sums' multiplexers from the least slack up
     places = read_places(def_file)
     spares = read_spares(arguments.spares)
-    timing = {}
-    for line in open(arguments.timing):
-        words = line.split()
-        timing[words[0]] = max(float(words[1]), float(words[2]))
-    required = {}
-    for line in open(arguments.pins):
-        if line.startswith("#"):
-            continue
-        words = line.split()
-        if len(words) != 5:
-            fail(f"unparsed line in {arguments.pins}: {line.strip()}")
-        required[words[0]] = float(words[4])
     producer = {out: (function, nets) for function, nets, out in gates}
     consumers = defaultdict(list)
     for function, nets, out in gates:
@@ -601,49 +701,121 @@ def main():
             result += [location[out]] if out in location else fan_out(out)
         return result
 
-    # The gates that make the clear and the carry under it come first: the
-    # layout's timing of 1.1 holds the adder's carries with the write clear,
-    # so their estimated slack here understates them
-    critical = set()
-
-    def mark(net):
-        if net in producer and net not in critical:
-            critical.add(net)
-            for item in producer[net][1]:
-                mark(item)
-
-    mark(carry_new)
-    mark(clear)
-    order = sorted(gates, key=lambda gate: (gate[2] not in critical, require(gate[2]) - arrive(gate[2]), gate[2]))
-
+    adder_places = [places[entry["adder"]] for entry in bits]
+    adder_centre = (sum(x for x, _ in adder_places) / len(adder_places),
+                    sum(y for _, y in adder_places) / len(adder_places))
+    usable = [spare for spare in spares if spare["kind"] in {kind for forms in FORMS.values() for kind, _ in forms}]
+    group_places = defaultdict(list)
+    for spare in usable:
+        group_places[spare["group"]].append((spare["x"], spare["y"]))
+    group_centre = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                    for group, points in group_places.items()}
+    ranked = sorted(group_centre, key=lambda group: (math.dist(group_centre[group], adder_centre), group))
+    near_group = ranked[0]
+    far_groups = ranked[1:1 + arguments.far_groups]
+    by_out = {out: (function, nets, out) for function, nets, out in gates}
+    near_order = [clear, read_clear] + hold_copies + [clear_n, carry_new, clear_far, clear_masks] + \
+        [out for out in clear_tree if out != clear]
+    if set(near_order) & set(chain_gates + copies):
+        fail("a gate of the clear is also on the chain")
     used = set()
+
+    def fit(outs, group, take):
+        """Spares of the group for the gates, real functions first; None
+        when they do not fit"""
+        free = [spare for spare in usable if spare["group"] == group and spare["name"] not in used]
+        chosen_spares = []
+        # gates with the fewest forms first, so that the forms that several
+        # functions share stay free for them
+        for out in sorted(outs, key=lambda out: len(FORMS[by_out[out][0]])):
+            function = by_out[out][0]
+            options = []
+            for index, (kind, roles) in enumerate(FORMS[function]):
+                for spare in free:
+                    if spare["kind"] == kind and spare["name"] not in {item[0]["name"] for item in chosen_spares}:
+                        options.append((index, spare["name"], spare, roles))
+            if not options:
+                return None
+            _, _, spare, roles = min(options, key=lambda option: option[:2])
+            chosen_spares.append((spare, roles, out))
+        if take:
+            used.update(spare["name"] for spare, _, _ in chosen_spares)
+        return chosen_spares
+
+    # The clear's gates in the group beside the adder; the chain in the
+    # group nearest its inputs that holds it; each low bit's gates (its XOR,
+    # the inverted select and its multiplexer) in one group, the bits with
+    # the least slack nearest the adder
+    placed = []
+    near_fit = fit(near_order, near_group, True)
+    if near_fit is None:
+        fail(f"the clear's {len(near_order)} gates do not fit in {near_group}")
+    placed += near_fit
+    chain_outs = copies + chain_gates + isolators
+    chain_inputs = []
+    for out in chain_outs:
+        for net in by_out[out][1]:
+            cell = driver_cell(netlist, net)
+            if cell in places:
+                chain_inputs.append(places[cell])
+    chain_centre = (sum(x for x, _ in chain_inputs) / len(chain_inputs),
+                    sum(y for _, y in chain_inputs) / len(chain_inputs))
+    for group in sorted(far_groups, key=lambda group: (math.dist(group_centre[group], chain_centre), group)):
+        chain_fit = fit(chain_outs, group, True)
+        if chain_fit:
+            placed += chain_fit
+            break
+    else:
+        fail(f"the chain's {len(chain_outs)} gates fit in no group of {' '.join(far_groups)}")
+    units = [("the multiplexers of the weakest sums", cluster_outs)]
+    units += [(f"low bit {bit}", mux_parts[bit] + xor_parts[bit]) for bit in sum_rank[3:]]
+    units += [(f"the XOR of low bit {bit}", xor_parts[bit]) for bit in cluster]
+    cluster_group = None
+    for label, outs in units:
+        # the XORs of the shared multiplexers go to the groups nearest those
+        order = far_groups
+        if cluster_group and outs is not cluster_outs and label.startswith("the XOR"):
+            order = sorted(far_groups, key=lambda group: (math.dist(group_centre[group],
+                                                                    group_centre[cluster_group]), group))
+        for group in order:
+            unit_fit = fit(outs, group, True)
+            if unit_fit:
+                record.append(f"{label}: {len(outs)} gates in {group}")
+                if outs is cluster_outs:
+                    cluster_group = group
+                placed += unit_fit
+                break
+        else:
+            fail(f"{label} fit in no group of {' '.join(far_groups)}")
+    if kept:
+        kept_places = []
+        for out in kept:
+            kept_places += [places[cell] for cell, _, net in moves if net == out]
+            for net in by_out[out][1]:
+                cell = driver_cell(netlist, net)
+                if cell in places:
+                    kept_places.append(places[cell])
+        kept_centre = (sum(x for x, _ in kept_places) / len(kept_places),
+                       sum(y for _, y in kept_places) / len(kept_places))
+        for group in sorted(far_groups, key=lambda group: (math.dist(group_centre[group], kept_centre), group)):
+            kept_fit = fit(kept, group, True)
+            if kept_fit:
+                placed += kept_fit
+                break
+        else:
+            fail(f"the default patch's other gates fit in no group of {' '.join(far_groups)}")
+    left = [out for _, _, out in gates if out not in {out for _, _, out in placed}]
+    if left:
+        fail(f"gates without a spare: {' '.join(left)}")
     assignments = []
-    for function, nets, out in order:
-        inputs = []
-        for net in nets:
-            inputs += fan_in(net)
-        outputs = fan_out(out)
-        if not inputs or not outputs:
-            fail(f"gate to {out} has no placed connection")
-        centre_in = (sum(x for x, _ in inputs) / len(inputs), sum(y for _, y in inputs) / len(inputs))
-        centre_out = (sum(x for x, _ in outputs) / len(outputs), sum(y for _, y in outputs) / len(outputs))
-        centre = ((centre_in[0] + centre_out[0]) / 2, (centre_in[1] + centre_out[1]) / 2)
-        options = []
-        for index, (kind, roles) in enumerate(FORMS[function]):
-            for spare in spares:
-                if spare["kind"] == kind and spare["name"] not in used:
-                    distance = abs(spare["x"] - centre[0]) + abs(spare["y"] - centre[1])
-                    options.append((distance, index, spare["name"], spare, roles))
-        if not options:
-            fail(f"no free spare for {function}")
-        _, _, _, spare, roles = min(options, key=lambda option: option[:3])
-        used.add(spare["name"])
-        location[out] = (spare["x"], spare["y"])
+    for spare, roles, out in placed:
+        function, nets, _ = by_out[out]
         inputs_by_pin = {}
         for role, net in zip(roles, nets):
             for pin in (role if isinstance(role, tuple) else (role,)):
                 inputs_by_pin[pin] = net
-        assignments.append((spare, inputs_by_pin, out, centre, function,
+        group = spare["group"]
+        assignments.append((spare, inputs_by_pin, out, group_centre[group], function,
                             require(out) - arrive(out)))
 
     # The patched netlist against the new synthesis, every register

@@ -63,11 +63,11 @@ stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement. The RTL ties scan_out low."
 
 # The ECO starts from the final 1.1 database, fill included. Every cell keeps
-# its master and place. The new wiring stays on M4 and below, and the old
-# wiring that reached above M4 is kept, cut only at its first-layer vias, so
-# the layers from V4 up are compared shape by shape and only the masks below
-# them are cut again.
+# its master and place. The new wiring stays on M4 and below; the touched
+# nets are routed anew, and their old wiring reached up to M7, so the layers
+# from V7 up are compared shape by shape and only the masks below them are
+# cut again.
 [frozen]
 start = "build/eco1/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
