@@ -8,32 +8,41 @@
 
 The default patch (scripts/eco2_patch.py) ORs the read clear into the write
 clear, which zeroes the count inputs of the ripple adder of dropped_count, so
-the clear has to cross the whole carry chain. Here the clear (write or read)
-enters near the end points instead:
+the clear has to cross the whole carry chain. This script makes the release
+patch, in which the clear (write or read) enters near the end points:
 
+* the read clear comes from the fewest nets of 1.1 that carry all of its
+  literals (scripts/eco2_bound.py): a tree of spare gates joins the early
+  ones, an OAI21 joins them with the late one and the inverted write clear
+  into the clear of either kind, and a NOR2 of the same two signals gives
+  the read clear alone, from which a second NOR2 with the write clear gives
+  the inverted clear without waiting for the clear;
 * dropped_count, carry select at bit K (--select-bit): the count inputs of
   bits 0 to K-1 no longer take any clear (their masks go to a tie net), so
   the adder's low carry is the sum without a clear. Under a clear the carry
   into bit K is the carry of the dropped list and the replace bit alone,
-  r & e0 & .. & e(K-1), from a chain of spare gates, and a multiplexer on
-  the clear picks it. The masks of bits K and up take the clear. The sums of
-  bits 0 to K-1 under a clear, e(j) ^ r & e0 & .. & e(j-1), come from spare
-  XOR gates on a second chain of the same products, so that their loads
-  stay off the first, and a multiplexer per bit puts them on the final
-  gate's sum input.
-* bad_count and failed_count: the inputs of their final gates that the
-  write clear already forces (zeroes or sets) take the read clear as well,
-  so the clear meets them in the last gate before the register.
-* the read clear is made from the fewest nets of 1.1 that carry all of its
-  literals (scripts/eco2_bound.py), joined with the write clear by an OAI21.
+  r & e0 & .. & e(K-1), from a ripple chain of spare gates, and a
+  multiplexer on the clear picks it. The mask of bit K takes the clear, the
+  higher masks a copy of it. The sums of bits 0 to K-1 under a clear,
+  e(j) ^ r & e0 & .. & e(j-1), come from spare XORs that take the chain's
+  products through isolating gates, and a multiplexer per bit puts them on
+  the final gate's sum input;
+* bad_count and failed_count: the loads of 1.1's inverted write clear take
+  the inverted clear; where such a load is an AND2 whose pins had little
+  slack in 1.1, those pins take a NOR2 of the AND2's other input's
+  complement (a strong net near) and the clear;
+* the other fixes of the default patch (the ID bit) are kept.
 
-The other fixes of the default patch (the ID bit) are kept. Each gate takes
-the free spare that can make its function nearest the centre of what it
-joins: the cells of the layout in its input and output cones, where a spare
-already chosen for a neighbouring gate stands for that gate's cone. The
-gates that make the clear and the carry under it choose first, then the
-others by estimated slack. The patched netlist is simulated against the 1.2
-synthesis at every register; the proof is sign-off's equivalence check.
+Spares, by groups (see the assignment below): the clear's gates go to the
+group nearest the adder; the chain, the copies of weak drivers that it reads
+and its isolating gates to the group nearest their inputs; the multiplexers
+of the three low bits with the weakest sum outputs share the nearest group
+that holds them (AO22, three NAND2 and three NOR2 forms), the fourth takes
+its own AO22 and XOR in the next group; the XORs of the shared multiplexers
+take the groups nearest those; the kept fixes the nearest group with room.
+Within a group, real functions come before stand-in forms. No spare moves.
+The patched netlist is simulated against the 1.2 synthesis at every
+register; the proof is sign-off's equivalence check.
 """
 
 import argparse
@@ -528,7 +537,6 @@ def main():
     cluster_select_n = None
     xor_parts = {}
     mux_parts = {}
-    bit_gates = {}
     tie = None
     sum_muxes = []
     isolators = []
@@ -596,7 +604,6 @@ def main():
             if bit in cluster:
                 cluster_outs += mux_parts[bit]
             sum_muxes.append(new_sum)
-            bit_gates[bit] = own + [out for _, _, out in builder.gates[first:]]
             moves.append((entry["final"], entry["sum_pin"], new_sum))
         else:
             moves.append((entry["mask"], entry["mask_pin"], clear if bit == select else clear_masks))
@@ -885,7 +892,7 @@ def main():
         head.append(f"  {spare['name']} {spare['group']} {spare['master']} {spare['x']:.3f} {spare['y']:.3f} {out} "
                     + ",".join(f"{pin}={net}" for pin, net in sorted(inputs.items()))
                     + f" {centre[0]:.1f} {centre[1]:.1f} {distance:.1f} {slack:.1f}")
-    head.append(f"moved pins without a required time (ordered last): {' '.join(untimed) or 'none'}")
+    head.append(f"moved pins without a required time in the 1.1 timing: {' '.join(untimed) or 'none'}")
     head.append(f"load pins moved: {len(moves)}")
     head += [f"  {cell}/{pin} -> {net}" for cell, pin, net in moves]
     with open(arguments.report, "w") as handle:
