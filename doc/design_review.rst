@@ -312,13 +312,16 @@ database, each held in the same way before its work began. Each row names the te
      - Every untouched net is held as special wiring in a scratch session
        read from the DEF, only the touched nets are routed, on the lowest
        top layer that routes clean, and their wiring is spliced into the
-       patched DEF. Old wiring of a touched net that reaches above M4 is
+       patched DEF. Old wiring of a touched net above a chosen layer can be
        kept, cut at its first-layer vias only, so that its upper layers
-       keep their masks. Every untouched net is compared with 1.1, the
-       ``[frozen]`` table compares every layer from V4 up, and the GDS is
-       compared with 1.1 layer by layer.
+       keep their masks (the first 1.2 patch kept it above M4; the release
+       patch did not route around kept wiring and keeps none). Every
+       untouched net is compared with 1.1, the ``[frozen]`` table compares
+       every layer above the highest one that changed (V7 up for the
+       release), and the GDS is compared with 1.1 layer by layer.
      - Run record ECO 2 (0 untouched nets changed, new wiring up to M4,
-       two kept wirings, masks M1 to M4 and V1 to V3); ``make
+       removed wiring up to M7, masks M2 to M7 and V1 to V6; the first
+       patch: two kept wirings, masks M1 to M4 and V1 to V3); ``make
        eco2-masks``; ``frozen`` in the sign-off run of the 1.2 layout.
    * - M4
      - 1.1 was signed off on a working build, and its ECO stage depends on

@@ -488,60 +488,66 @@ the routed 1.1 database:
    chains get in the way.
 3. ``scripts/eco2_patch.py`` mends each group of changed points at one net
    of the layout netlist, with gates of the spare functions and nets that
-   the layout already has, and gives each gate the free spare of its
-   function nearest the centre of its connections. It checks the patched
-   netlist against the new synthesis by simulation; sign-off's
-   equivalence check is the proof.
+   the layout already has. That first patch put the read clear where 1.1's
+   clear entered the counters and missed setup, so
+   ``scripts/eco2_select.py`` builds the release patch on it: the clear
+   enters near the end points (a carry select in the ``dropped_count``
+   adder), the gates on the clear's critical paths take the group beside
+   the adder, the carry chain the group nearest its inputs, and the low
+   sums' multiplexers the nearest free groups, by the rule given in the run
+   record. Both check the patched netlist against the new synthesis by
+   simulation; sign-off's equivalence check is the proof.
 4. The spares' inputs are taken off the tie net and connected, and the
    moved load pins are reconnected. No cell is added, removed, moved or
    resized, and the stage fails if one is.
-5. A touched net whose old wiring reaches above M4 keeps it, for the net
-   that now holds most of its old pins, and the wiring is cut only at its
-   first-layer vias on the pins that went elsewhere. The other touched nets
-   lose their wiring. The new connections are routed in a scratch session
+5. The touched nets lose their wiring and are routed in a scratch session
    read from the DEF, with every other net held as special wiring, on the
-   lowest top layer that routes clean; kept wiring is held there too, and
-   the router joins the new pins to it at one of the pins that it reaches.
-   The routed wiring is spliced back into the patched DEF, and every
-   untouched net is compared with the start.
+   lowest top layer that routes clean, and the routed wiring is spliced
+   back into the patched DEF; every untouched net is compared with the
+   start. The stage can instead keep a touched net's old wiring above a
+   chosen layer (``ECO2_REUSE_ABOVE``), cut only at its first-layer vias,
+   so that those masks stay; the first 1.2 patch kept its wiring above M4
+   so, but the release patch's nets did not route around kept wiring, and
+   1.2 keeps none.
 6. The result is extracted and timed at SS and FF in both modes, the GDS
    is compared with the start layer by layer (the masks to cut), and the
    change is signed off with its own configuration, whose ``[frozen]``
    table keeps the base layers and the layers above the highest one that
    changed.
 
-For 1.2 this took four spares of ``spare_g26``, ten nets, two kept
-wirings with one via cut each, and the masks M1 to M4 and V1 to V3, and
-passed every check but setup timing: the change
-sits on the block's tightest path, and no patch from the spares met it
-(run record ECO 2). A change that touches the clear of the error counters
-cannot be made in metal on this layout.
+For 1.2 this took 41 spares of seven groups, 71 nets and the masks M2 to
+M7 and V1 to V6, and passed every check (run record ECO 2). The change sits
+on the block's tightest path, the clear of the error counters, and it
+closed only with its critical gates in the one group beside the adder,
+which it fills.
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
-The 1.2 candidate keeps the pin map, the abstract's pins and obstructions
-(equal to 1.1's up to the order of the pins in the file) and every port
-arc of the Liberty models. Its models differ from 1.1's only in the
-minimum period of ``core_clk`` (1,213.0 ps at SS against 976.8 ps), the
-internal path that misses. ``make eco2-views`` writes its views into
-``build/eco2/views``, among them ``foxglove_brp.masks.txt``, the layers
-that differ from 1.1 with the shapes of each. ``foxglove_brp.spares.txt``
-there has a sixth column, ``used``, which marks the four cells that 1.2 took (``spare_g26``
-``mux``, ``aoi``, ``inv0`` and ``inv1``; its tie cell now serves the six
-gates left). After 1.2 these groups with free gates are nearest the host
-unit's centroid at (204.5, 44.0) um:
+Release 1.2 keeps the pin map, the abstract's pins and obstructions and
+every port arc of the Liberty models (within 1 ps, all 1,340 tables of
+each corner compared). Its SS model differs from 1.1's only in the minimum
+period of ``core_clk``, 989.5 ps against 976.8 ps, within the 1,000 ps
+clock; the TT and FF models equal 1.1's. ``make eco2-views`` writes its
+views into ``build/eco2/views``, among them ``foxglove_brp.masks.txt``, the
+layers that differ from 1.1 with the shapes of each.
+``foxglove_brp.spares.txt`` there has a sixth column, ``used``, which marks
+the 41 gates that 1.2 took and the tie cell of ``spare_g26``, whose net now
+holds the adder's low masks; ``runs/eco2-spares-used.txt`` gives each used
+gate with its longest new net. The groups ``spare_g16`` and ``spare_g26``,
+beside the host's counters, have no free gate left. After 1.2 these groups
+with free gates are nearest the host unit's centroid at (204.5, 44.0) um:
 
 .. table:: Spare groups nearest the host unit after 1.2
 
    ============= ========== ===============
    group         free gates distance (um)
    ============= ========== ===============
-   ``spare_g16`` 10         6.1
-   ``spare_g26`` 6          24.5
    ``spare_g06`` 10         29.9
-   ``spare_g15`` 10         38.5
-   ``spare_g25`` 10         43.2
+   ``spare_g15`` 7          38.5
+   ``spare_g25`` 4          43.2
+   ``spare_g05`` 10         48.8
+   ``spare_g36`` 2          51.0
    ============= ========== ===============
 
 Estimates

@@ -1,16 +1,14 @@
-Foxglove-BRP 1.2 (not released)
-===============================
+Foxglove-BRP 1.2
+================
 
-Release 1.2 was planned as the first metal-only change of the block, made
-from the spare cells of release 1.1. A read of ERRORS (0x05) clears its
-three counters in the cycle in which the reply register takes their value,
-a write to ERRORS still clears them, and ID (0x00) reads 0x46420003. The
+Release 1.2 is the first metal-only change of the block, made from the
+spare cells of release 1.1. A read of ERRORS (0x05) clears its three
+counters in the cycle in which the reply register takes their value, a
+write to ERRORS still clears them, and ID (0x00) reads 0x46420003. The
 interface specification (Registers, and Meeting on one resource) gives the
-behaviour. The change was built, routed and checked, but it misses setup
-timing by 189.0 ps in sign-off, and a metal-only change may not add cells
-to mend it. 1.2 is therefore not released, and 1.1 stays the release for
-chip integration. This note records what the candidate is and what it
-would take again.
+behaviour. With 1.1 the MAC read ERRORS and then wrote it to clear, and
+every event between the read and the write was lost; with 1.2 the value
+read plus the next read's value account for every event.
 
 What changed
 ------------
@@ -19,22 +17,24 @@ The 1.0 and 1.1 sources, patches, scripts and configurations are
 unchanged, and make still builds and signs off both. The 1.2 change to the
 RTL, the model and the bench is ``eco/eco2.patch``, applied after
 ``eco/eco1.patch`` to a copy under ``build/eco2/src``. On the routed and
-filled 1.1 database a script made by make:
+filled 1.1 database, scripts run by make:
 
 - found the 25 changed register inputs (the three counters and bit 0 of
   the ID reply) by comparing the 1.1 and 1.2 syntheses;
-- rewired four spare gates of group ``spare_g26`` (an AO22, an AOI21 and
-  two inverters) to nets that the 1.1 layout already has, and moved ten
-  load pins onto their outputs;
-- kept the old wiring of the two touched nets that reached above M4, cut
-  only at one first-layer via each, routed the new connections of the ten
-  touched nets on M2 to M4 with every other net held, and left every cell,
-  filler included, where it was.
+- rewired 41 spare gates of seven groups to nets that the 1.1 layout
+  already has, and moved 20 load pins onto their outputs. The clear is
+  taken near the counters: a carry select at bit 4 of the
+  ``dropped_count`` adder, with the low sums under a clear from spare
+  XORs, and the clear's critical gates in ``spare_g26``, the group beside
+  the adder;
+- routed the 71 touched nets anew on M2 to M4, with every other net held
+  as it was, and left every cell, filler included, where it was.
 
 Sign-off's equivalence check proves the result against the 1.2 synthesis,
-and its ``[frozen]`` check passes with the base layers and every layer
-from V4 up unchanged. The run record ECO 2 (``runs/eco2.rst``) gives the
-patch, the spares, the nets and the timing.
+and its ``[frozen]`` check passes with the ports, pins, outline, base
+layers, clock tree and every layer from V7 up unchanged. The run record
+ECO 2 (``runs/eco2.rst``) gives the patch, the spares, the nets and the
+timing, and the first patch and trials that missed timing.
 
 Masks
 -----
@@ -45,46 +45,55 @@ layer's XOR:
 
 .. table:: Masks cut again
 
-   ====== ===== ====== ===== ====== ===== ======
-   M1     M2    V1     V2    M3     V3    M4
-   ====== ===== ====== ===== ====== ===== ======
-   1      121   30     49    159    54    82
-   ====== ===== ====== ===== ====== ===== ======
+   ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+   M2    V1    V2    M3    V3    M4    V4    M5    V5    M6    V6    M7
+   ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+   1987  272   524   2067  856   1346  44    108   16    27    2     3
+   ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-Every layer below M1 and every layer from V4 up are unchanged. M1 differs
-in one shape, the M1 enclosure of a new V1 via that reaches beyond the
-pin under it. Two rewired nets had old wiring over M5 and M6; it is kept,
-so those masks and V4 and V5 stay, where rerouting those nets would have
-cut ten masks (M2 to M6, V1 to V5).
+Every layer below M1, M1 itself and every layer from V7 up are unchanged.
+The new wiring stays on M2 to M4; M5 to M7 and V4 to V6 change because the
+touched nets lose old wiring there. The first 1.2 patch kept that wiring
+and cut seven masks, but the release patch's nets could not all be routed
+around kept wiring (runs/eco2.rst, What failed on the way).
 
-What chip integration would take again
---------------------------------------
+What chip integration takes again
+---------------------------------
 
 The pin map is that of 1.0 and 1.1. ``make eco2-views`` writes the views
-of the candidate into ``build/eco2/views`` with the same names and
-read-back checks as 1.1's. Compared with the 1.1 views
-(``scripts/compare_views.py``), the abstract holds the same pins and
-obstructions (only the order of the pins in the file differs), and the
-Liberty models keep every port arc of 1.1's. They differ only in the
-minimum period of ``core_clk`` (1,213.0 ps at SS against 976.8 ps, 836.3
-against 707.9 ps at TT, 631.0 against 603.7 ps at FF), which is the
-internal path that misses. The chip would take again the GDS, the
-database and DEF, both netlists, the SPEF, the renewed spare list
-(``foxglove_brp.spares.txt``, four cells of ``spare_g26`` marked used) and
-the list of masks to cut again (``foxglove_brp.masks.txt``, the layer
-comparison above).
+into ``build/eco2/views`` with the same names and read-back checks as
+1.1's. Compared with the 1.1 views (``make eco2-view-compare``,
+``scripts/compare_views.py``, all 1,340 tables of each model), the
+abstract holds the same pins and obstructions, and the Liberty models keep
+every port arc of 1.1's within 1 ps at SS, TT and FF. Only the minimum
+period of ``core_clk`` in the SS model changes, from 976.8 to 989.5 ps,
+within the 1,000 ps clock. Chip integration takes again:
+
+- the GDS, the database and DEF, both netlists and the SPEF;
+- the SS Liberty model (its minimum period); the TT and FF models and the
+  abstract equal 1.1's, and may be taken again unchanged;
+- the renewed spare list (``foxglove_brp.spares.txt``, the 41 spares used
+  and the tie cells that now drive nets marked, and the free groups nearest
+  the host);
+- the list of masks to cut again (``foxglove_brp.masks.txt``, the layer
+  comparison above).
+
+The record of the spares used, each with its group, place and longest new
+net, is ``runs/eco2-spares-used.txt``.
 
 Figures and verdict
 -------------------
 
 The figures are those of ``make signoff SIGNOFF_ARGS=--record`` from a
-clean clone of commit e1447d9 (run record ECO 2 and
-``runs/excerpts/signoff_eco2_e1447d9.txt``). On the 1.2 configuration every
-sign-off check passed except ``slack``: setup at SS in func mode is
--189.0 ps, hold +7.5 ps. The verdict is SIGNOFF OPEN with that miss in
-``signoff/pending``. The static drop (2.05%), wire length (250,043 um),
-power (133.92 mW), clock insertion and skew, and the Gray bus figures are
-those of 1.1 within rounding.
+clean clone of commit cc7593d (85.8 min; run record ECO 2 and
+``runs/excerpts/signoff_eco2_cc7593d.txt``), which gave SIGNOFF PASS on
+1.0, 1.1 and 1.2 (27, 28 and 28 passed) with every own check and the views
+passing. On the 1.2 configuration setup at SS in func mode is +32.4 ps
+(1.1: +33.7 ps) and hold +7.5 ps (FF). Our own timing of the changed end
+points gives +10.5 ps or more for setup and +47.0 ps or more for hold at
+FF. The static drop (2.05%), power (133.92 mW), clock insertion and skew,
+and the Gray bus figures are those of 1.1; the wire grows by 1,407 um to
+251,402 um.
 
 How to build
 ------------
@@ -98,29 +107,19 @@ builds 1.2 on it, and runs sign-off, own checks and views of all three.
 
    make eco2-final eco2-extract eco2-gds   # the metal-only stage
    make eco2-own-checks                    # own checks, slack, masks, probes
-   make eco2-views                         # views and spare list
+   make eco2-views                         # views, spare list, spares used
    make eco2-signoff                       # sign-off, own checks, views
 
 Open items
 ----------
 
-- Setup at SS in func mode misses by 189.0 ps in sign-off (-213.0 ps in
-  our session) on the ``dropped_count`` path, 24 end points in all
-  (``signoff/pending``). No patch from the spares meets it; three were
-  tried. A read clear rebuilt from the earliest nets of 1.1 would need at
-  least 20 spares in three groups and would leave an estimated 25.7 ps for
-  all wire and load at the adder (``make eco2-bound``). A routed trial of
-  such a patch, 25 spares in four groups, missed by 353.8 ps and rerouted
-  wiring up to M7 (``make eco2-tree-trial``). A patch that takes the clear
-  near the registers, with a carry select at bit 4 of the ``dropped_count``
-  adder, needs 34 spares in seven groups and missed by 384.5 ps in a routed
-  trial (``make eco2-select-trial``), since only ``spare_g26`` lies beside
-  the adder.
-- ``signoff run --release`` was not run on 1.2, since the slack fails.
-- ``eco1_n052372`` keeps its old 4.42 um route towards the load that it
-  lost as a branch without a pin (it costs the ID bit 9 ps of its
-  +171 ps), and the nine loads of the old write clear are reached over a
-  tree drawn for their old driver: the price of keeping M5, M6, V4 and V5.
+- The setup margin at ``dropped_count`` rests on the carry multiplexer and
+  the one group of spares beside the adder, which 1.2 fills (+10.5 ps in
+  our session, +32.4 ps in sign-off). A later metal change of the counters
+  has no spare near them, and there is no spare flop.
+- Twelve masks are cut again, where keeping the touched nets' old wiring
+  above M4 would have left M5 to M7 and V4 to V6; that did not route, and
+  no patch that does was built.
 - The coincidence probes of the bench run on RTL only, in the four-state
   simulator, by ``make eco2-probes`` (also in CI), because sign-off's
   bench may not reach inside the design.

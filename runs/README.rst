@@ -53,6 +53,14 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-25   none    ECO 2, select, 1st   -403.9    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
    2026-12-25   824ded8 ECO 2, select bit 4  -384.5    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
    2026-12-25   824ded8 ECO 2, select bit 5  -654.7    n/r       +7.4       n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, release 1st   -286.4    n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, release 2nd   -32.4     n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, release 3rd   -36.5     n/r       +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, release 4th   +10.5     0         +7.3      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   none    ECO 2, release, kept no route  n/r       n/r       n/r      n/r   11,398       ``eco2.rst``
+   2026-12-25   cc7593d ECO 2, sign-off      +32.4     0         +7.5      n/r      0     11,398       ``eco2.rst``
+   2026-12-25   cc7593d clean, 1.0 and 1.1   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
+   2026-12-25   cc7593d clean, 1.2           +32.4     0         +7.5      n/r      0     11,398       ``eco2.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

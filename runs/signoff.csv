@@ -39,8 +39,8 @@ foxglove_brp-eco2,exceptions,10
 foxglove_brp-eco2,hold_slack_ns,0.007493
 foxglove_brp-eco2,max_delays_ns,0.7
 foxglove_brp-eco2,period_ns,1
-foxglove_brp-eco2,power_mw,133.922
-foxglove_brp-eco2,setup_slack_ns,-0.188969
+foxglove_brp-eco2,power_mw,133.925
+foxglove_brp-eco2,setup_slack_ns,0.032449
 foxglove_brp-eco2,synth_cells,59876
 foxglove_brp-eco2,timed_endpoints,81388
-foxglove_brp-eco2,wire_length_um,250043
+foxglove_brp-eco2,wire_length_um,251402

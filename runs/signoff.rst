@@ -132,3 +132,13 @@ PASS with 27 and 28 passed, 1.2 SIGNOFF OPEN with 27 passed and the setup
 miss pending (-189.0 ps). Of ``runs/signoff.csv`` only the 1.2 setup slack
 and wire length changed. Excerpts are in
 ``runs/excerpts/signoff_e1447d9.txt`` and ``signoff_eco2_e1447d9.txt``.
+
+The same command from a clean clone of commit cc7593d, with the release
+patch of 1.2 (the clear taken near the end points, run record ECO 2), took
+85.8 min. The final DEF files of 1.0 and 1.1 were again byte for byte those
+above, and the 1.2 one (MD5 2f84072e...) that of the working build. All
+three gave SIGNOFF PASS, with 27, 28 and 28 passed, and every own check and
+the views passed on each. Of ``runs/signoff.csv`` only the 1.2 setup slack
+(+32.4 ps), wire length (251,402 um) and power (133.925 mW, at the third
+decimal) changed. Excerpts are in ``runs/excerpts/signoff_cc7593d.txt`` and
+``signoff_eco2_cc7593d.txt``.

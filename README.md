@@ -21,14 +21,13 @@ scripts in [doc/signoff.rst](doc/signoff.rst), and what chip integration
 needs in [doc/integration.rst](doc/integration.rst). The release note of 1.0
 is [doc/release-1.0.rst](doc/release-1.0.rst), that of 1.1
 [doc/release-1.1.rst](doc/release-1.1.rst), and the note on the 1.2
-candidate, which was not released, [doc/release-1.2.rst](doc/release-1.2.rst).
+the 1.2 release note [doc/release-1.2.rst](doc/release-1.2.rst).
 The run records are in [runs/](runs/).
 
 ## Status
 
-Release 1.1, an ECO on the routed database of release 1.0 (below), is the
-current release. Release 1.2, a metal-only ECO on the routed 1.1 database,
-was built and checked but misses setup timing, so it is not released
+Release 1.2, a metal-only ECO on the routed database of release 1.1, is
+the current release; 1.1 was an ECO on the routed database of release 1.0
 (below). The RTL and the outline of 1.0 are frozen (core 212.922 x 133.11 um, die
 215.082 x 135.27 um); a later RTL change needs a reason from a report, a
 review or a failing test, and is made as an ECO.
@@ -110,7 +109,9 @@ of commit e1447d9 (101.9 min), after the 1.2 bench and layout changes
 below, again gave the 1.0 and 1.1 DEF files byte for byte, **SIGNOFF
 PASS** on both with 27 and 28 passed, and every own check and the views
 passing (`runs/excerpts/signoff_e1447d9.txt`); of `runs/signoff.csv` it
-changed only the 1.2 rows.
+changed only the 1.2 rows. The run from a clean clone of commit cc7593d
+(85.8 min), with the 1.2 release patch, gave the same 1.0 and 1.1 DEF
+files, verdicts and rows (`runs/excerpts/signoff_cc7593d.txt`).
 
 | figure | limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -132,51 +133,49 @@ changed only the 1.2 rows.
 
 (Drawn from the ECO's final layout by `make eco-doc-images`.)
 
-### Release 1.2 (not released)
+### Release 1.2
 
-Release 1.2 was to clear ERRORS by the read that takes its value into the
-reply register, keep the write clear, and read ID as 0x46420003, in metal
-only: four spare gates of group `spare_g26` rewired, ten load pins moved,
-ten nets routed on M2 to M4 with every other net held, and no cell added,
-removed, moved or resized. The two nets whose old wiring reached above M4
-keep it, cut only at a first-layer via each, so the masks that differ from
-1.1 are M1 to M4 and V1 to V3; no base layer differs. Sign-off proves the
-patch equal to the 1.2 synthesis and passes `frozen` with the base layers
-and every layer from V4 up kept. Setup does not close: the read clear
-reaches the ripple adder of `dropped_count` after the write clear, which
-had only +42.1 ps in 1.1, and sign-off reads -189.0 ps (24 end points,
-func, SS). Three patches from the spares were tried, and two more were
-routed as trials: a read clear rebuilt from the earliest nets, and a
-clear taken near the registers with a carry select in the adder. None
-meets it, and a metal-only change adds no cells, so 1.2 stops there. The miss stands in `signoff/pending`, and the run
-record is [runs/eco2.rst](runs/eco2.rst).
+Release 1.2 clears ERRORS by the read that takes its value into the reply
+register, keeps the write clear, and reads ID as 0x46420003, in metal only:
+41 spare gates of seven groups rewired to nets that the 1.1 layout already
+has, 20 load pins moved, 71 nets routed on M2 to M4 with every other net
+held, and no cell added, removed, moved or resized. The clear is taken near
+the counters: a carry select at bit 4 of the `dropped_count` adder, the
+low sums under a clear from spare XORs, and the clear's critical gates in
+the one group beside the adder. The masks that differ from 1.1 are M2 to
+M7 and V1 to V6 (the old wiring of the touched nets reached M7); M1 and
+every base layer are unchanged. Sign-off proves the patch equal to the 1.2
+synthesis and passes `frozen` with the base layers, the clock tree and
+every layer from V7 up kept. The run record is [runs/eco2.rst](runs/eco2.rst),
+the release note [doc/release-1.2.rst](doc/release-1.2.rst).
+
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit cc7593d
+with an empty build folder (85.8 min) built 1.0, 1.1 and 1.2 and gave
+**SIGNOFF PASS** on all three configurations (27, 28 and 28 passed), with
+every own check and the views passing on each. The final DEF files of 1.0
+and 1.1 were byte for byte those of the earlier runs, the 1.1 layout
+matched its digest before 1.2 began, and the 1.2 DEF was that of the
+working build on which the patch was made. The 1.2 figures below come from
+that run (`runs/excerpts/signoff_eco2_cc7593d.txt`); later commits change
+documents, comments and records only (the release patch came out byte for
+byte the same).
 
 | figure | limit | 1.1 | 1.2 |
 |---|---|---|---|
 | equivalence with the 1.2 synthesis | proved | | pass |
-| frozen: ports, pins, outline, base layers, clock tree, layers V4 up | unchanged | | pass |
-| setup slack, worst (func, SS) | 0 | +33.7 ps | **-189.0 ps** |
-| setup slack of `dropped_count[7]` (func, SS) | 0 | +42.1 ps | -189.0 ps |
+| frozen: ports, pins, outline, base layers, clock tree, layers V7 up | unchanged | | pass |
+| setup slack, worst (func, SS) | 0 | +33.7 ps | +32.4 ps |
+| setup slack of `dropped_count[7]` (func, SS) | 0 | +42.1 ps | +32.4 ps |
 | hold slack, worst (FF) | 0 | +7.5 ps | +7.5 ps |
+| changed end points, worst setup in our session (func, SS) | 0 | +23.2 ps | +10.5 ps |
 | static IR drop | 3% | 2.05% | 2.05% |
-| wire length | none | 249,995 um | 250,043 um |
+| wire length | none | 249,995 um | 251,402 um |
 | placed cells, cell area | none | 66,516, 11,398 um2 | 66,516, 11,398 um2 |
 | cells added, removed, moved, resized | listed | 589, 92, 11, 0 | 0, 0, 0, 0 |
-| nets rerouted (sign-off's count) | none | 576 | 10 |
-| masks cut again | metal only | all | M1 to M4, V1 to V3 |
+| spares used | | | 41 in 7 groups |
+| nets rerouted (sign-off's count) | none | 576 | 71 |
+| masks cut again | metal only | all | M2 to M7, V1 to V6 |
 | core_clk insertion and skew, SS | 350 ps, 80 ps | 196.1, 27.5 ps | 196.1, 27.5 ps |
-
-The 1.2 figures come from the clean run at commit e1447d9, whose 1.2
-sign-off gave SIGNOFF OPEN with the setup miss pending
-(`runs/excerpts/signoff_eco2_e1447d9.txt`); its final DEF is byte for byte
-that of the working build on which the layout change was made. Later
-commits change documents and put the mask list among the 1.2 views
-(tried with `make eco2-views` on the working build). The own checks of
-1.2 pass but the slack of the changed end points and the comparison of its
-Liberty models with 1.1's, which fail on the same path; `signoff run
---release` was not run on 1.2. Because of those two own checks, `make
-signoff` exits with an error after building and checking all three
-releases (101.9 min for the run at e1447d9).
 
 ![1.2: used spares (yellow) and the cells whose pins moved (cyan)](doc/images/eco2_patch.png)
 
@@ -195,28 +194,23 @@ Open items and known weaknesses:
 - The Liberty models leave out every path inside the block, clock
   uncertainty and on-chip variation (doc/integration.rst).
 - The core scan chains hold 1,633 or 1,634 flops each.
-- Release 1.2 misses setup by 189.0 ps (sign-off) on the `dropped_count`
-  path and is not released. Rebuilt from the earliest nets of 1.1, the
-  read clear would need at least 20 spare gates in three groups and would
-  have an estimated 25.7 ps left for all wire and load at bit 0 of the
-  adder (`make eco2-bound`). A routed trial of such a patch, 25 spares in
-  four groups, missed by 353.8 ps and rerouted wiring up to M7 (`make
-  eco2-tree-trial`, runs/eco2.rst). A patch that takes the clear near the
-  registers instead, with a carry select at bit 4 of the adder, needs 34
-  spares in seven groups and missed by 384.5 ps in a routed trial (`make
-  eco2-select-trial`): only one group of ten spares lies beside the adder,
-  and the wire to the others slows the nets of 1.1 that the patch taps.
-  The 1.2 Liberty models give `core_clk` a minimum period of 1,213.0 ps at
-  SS.
-- The 1.1 ECO's margin rests on the ripple carry of `dropped_count`
-  (+23.2 ps in the layout tool, +42.1 ps in sign-off), which leaves no room
-  for a later change of the clear in metal. There is no spare flop.
-- Two nets that 1.2 rewires keep their old wiring above M4 so that those
-  masks stay: `eco1_n052372` keeps its old 4.42 um route to the load that
-  it lost as a branch without a pin, which costs the ID bit 9 ps of slack
-  that it does not need, and the nine loads of the old write clear are
-  reached over a tree drawn for their old driver (1.9 ps worse at
-  `dropped_count` in our session than with those nets rerouted).
+- Release 1.2's setup margin rests on the carry multiplexer of bit 4 and
+  the one group of ten spares beside the adder, which it fills: +10.5 ps
+  at `dropped_count[7]` in our session, +32.4 ps in sign-off. A later
+  metal change of the counters has no spare near them. There is no spare
+  flop.
+- Release 1.2 cuts twelve masks (M2 to M7, V1 to V6), not the seven of the
+  first 1.2 patch (M1 to M4, V1 to V3): with the old wiring above M4 of
+  its 71 touched nets kept, five pins had no access point, so every
+  touched net is routed anew (runs/eco2.rst). A patch that keeps that
+  wiring was not built.
+- Several nets of 1.1 that the patch reads gained long routes to far spare
+  groups (87 to 98 um for the list bits `_050290_` and `net2323`); they
+  carry the timing of the low sums, which have 46.9 ps or more in our
+  session.
+- The view comparison of the first 1.2 patch read only the single-line
+  tables of the Liberty models (376 of 1,340 each); it reads all of them
+  now (runs/eco2.rst, What failed on the way).
 - The coincidence probes of the 1.2 bench run on RTL only
   (`make eco2-probes`, in CI too), in the four-state simulator.
 - Each lane's write side detects the start of its reset with flops that
@@ -266,10 +260,13 @@ For release 1.1 alone (make builds what it needs of 1.0 first):
 For release 1.2 (make builds what it needs of 1.0 and 1.1 first, and
 checks the 1.1 layout against `runs/release-1.1.digest.gz`):
 
+    make eco2-patch eco2-release-patch      # the first patch, and the
+                                            # release patch built on it
     make eco2-final eco2-extract eco2-gds   # the metal-only stage
     make eco2-own-checks                    # own checks, end-point slack,
                                             # masks, probes, view comparison
-    make eco2-views                         # its views and spare list
+    make eco2-views                         # its views, spare list and
+                                            # the record of spares used
     make eco2-signoff                       # its sign-off, own checks, views
     make eco2-doc-images                    # picture of the change
     make eco2-aims                          # the bench's aimed idle counts
@@ -278,8 +275,9 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
                                             # the 1.1 nets could arrive
     make eco2-tree-trial                    # routed trial of a clear rebuilt
                                             # from those nets (fails timing)
-    make eco2-select-trial                  # routed trial of a clear taken
-                                            # near the registers (fails timing)
+    make eco2-select-trial                  # the release patch in a folder of
+                                            # its own, with ECO2_SELECT_BIT or
+                                            # ECO2_SELECT_REUSE_ABOVE changed
 
 `SIGNOFF_ARGS` goes to every sign-off run, `ECO_SIGNOFF_ARGS` and
 `ECO2_SIGNOFF_ARGS` to one ECO's alone. `make ci` also runs `lock`,
@@ -287,9 +285,9 @@ checks the 1.1 layout against `runs/release-1.1.digest.gz`):
 probes.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
-commit e1447d9, with both ECOs' lock, design and bench and the 1.2
+commit f383e69, with both ECOs' lock, design and bench and the 1.2
 coincidence probes at seeds 1 to 7 included, an empty HOME, a bare
-environment and an empty build folder, it passed in 597 s, against an aim
+environment and an empty build folder, it passed in 515 s, against an aim
 of 20 minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
