@@ -93,7 +93,10 @@ passing. On the 1.2 configuration setup at SS in func mode is +32.4 ps
 points gives +10.5 ps or more for setup and +47.0 ps or more for hold at
 FF. The static drop (2.05%), power (133.92 mW), clock insertion and skew,
 and the Gray bus figures are those of 1.1; the wire grows by 1,407 um to
-251,402 um.
+251,402 um. On that build, after the run had renewed ``runs/signoff.csv``,
+``signoff run signoff/foxglove_brp-eco2.toml --release`` gave SIGNOFF PASS
+with the release bars and the record compared, 29 passed
+(``runs/excerpts/release_eco2_cc7593d.txt``).
 
 How to build
 ------------

@@ -141,4 +141,7 @@ three gave SIGNOFF PASS, with 27, 28 and 28 passed, and every own check and
 the views passed on each. Of ``runs/signoff.csv`` only the 1.2 setup slack
 (+32.4 ps), wire length (251,402 um) and power (133.925 mW, at the third
 decimal) changed. Excerpts are in ``runs/excerpts/signoff_cc7593d.txt`` and
-``signoff_eco2_cc7593d.txt``.
+``signoff_eco2_cc7593d.txt``. On that build, after the run had renewed
+``runs/signoff.csv``, ``signoff run signoff/foxglove_brp-eco2.toml
+--release`` gave SIGNOFF PASS with the release bars and the record
+compared, 29 passed in 14.9 min (``runs/excerpts/release_eco2_cc7593d.txt``).

@@ -158,7 +158,10 @@ matched its digest before 1.2 began, and the 1.2 DEF was that of the
 working build on which the patch was made. The 1.2 figures below come from
 that run (`runs/excerpts/signoff_eco2_cc7593d.txt`); later commits change
 documents, comments and records only (the release patch came out byte for
-byte the same).
+byte the same). The release run, `signoff run signoff/foxglove_brp-eco2.toml --release` on
+that build after the run had renewed `runs/signoff.csv`, gave **SIGNOFF
+PASS** with the release bars and the record compared (29 passed, 14.9 min,
+`runs/excerpts/release_eco2_cc7593d.txt`).
 
 | figure | limit | 1.1 | 1.2 |
 |---|---|---|---|
