@@ -72,9 +72,9 @@ within the 1,000 ps clock. Chip integration takes again:
 - the GDS, the database and DEF, both netlists and the SPEF;
 - the SS Liberty model (its minimum period); the TT and FF models and the
   abstract equal 1.1's, and may be taken again unchanged;
-- the renewed spare list (``foxglove_brp.spares.txt``, the 41 spares used
-  and the tie cells that now drive nets marked, and the free groups nearest
-  the host);
+- the renewed spare list (``foxglove_brp.spares.txt``, with the 41 spares
+  used marked, and the tie cell of ``spare_g26``, whose net now holds the
+  adder's low masks; and the free groups nearest the host);
 - the list of masks to cut again (``foxglove_brp.masks.txt``, the layer
   comparison above).
 

@@ -205,10 +205,11 @@ Open items and known weaknesses:
 - Release 1.2 cuts twelve masks (M2 to M7, V1 to V6), not the seven of the
   first 1.2 patch (M1 to M4, V1 to V3): with the old wiring above M4 of
   its 71 touched nets kept, five pins had no access point, so every
-  touched net is routed anew (runs/eco2.rst). A patch that keeps that
-  wiring was not built.
+  touched net is routed anew (runs/eco2.rst). No patch that keeps that
+  wiring and routes was built.
 - Several nets of 1.1 that the patch reads gained long routes to far spare
-  groups (87 to 98 um for the list bits `_050290_` and `net2323`); they
+  groups (87 to 98 um for list bit e3's `_050290_` and the inverted list
+  valid `net2323`); they
   carry the timing of the low sums, which have 46.9 ps or more in our
   session.
 - The view comparison of the first 1.2 patch read only the single-line
