@@ -62,6 +62,7 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-25   cc7593d clean, 1.0 and 1.1   +33.7     0         +6.6      0        0     11,357       ``signoff.rst``
    2026-12-25   cc7593d clean, 1.2           +32.4     0         +7.5      n/r      0     11,398       ``eco2.rst``
    2026-12-25   cc7593d release run, 1.2     +32.4     0         +7.5      n/r      0     11,398       ``signoff.rst``
+   2026-12-25   4d4ac42 clean + release, 1.2 +32.4     0         +7.5      n/r      0     11,398       ``signoff.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

@@ -163,6 +163,15 @@ that build after the run had renewed `runs/signoff.csv`, gave **SIGNOFF
 PASS** with the release bars and the record compared (29 passed, 14.9 min,
 `runs/excerpts/release_eco2_cc7593d.txt`).
 
+Release 1.2 is commit 4d4ac42. From a fresh clone of it with an empty build
+folder, `make signoff SIGNOFF_ARGS=--record` (80.6 min) gave **SIGNOFF PASS**
+on 1.0, 1.1 and 1.2 (27, 28 and 28 passed) with every own check and the
+views passing, the same three final DEF files and an unchanged
+`runs/signoff.csv`, and `signoff run signoff/foxglove_brp-eco2.toml
+--release` on that build gave **SIGNOFF PASS**, 29 passed with the record
+compared (`runs/excerpts/release_4d4ac42.txt`). Later commits change
+documents only.
+
 | figure | limit | 1.1 | 1.2 |
 |---|---|---|---|
 | equivalence with the 1.2 synthesis | proved | | pass |
