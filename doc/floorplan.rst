@@ -13,8 +13,8 @@ The outline was fixed with the RTL and is given in ``flow/config.mk``
 (``CORE_WIDTH`` and ``CORE_HEIGHT``). The scripts derive every other
 position from the netlist, the outline and the settings. The figures on
 this page come from the frozen netlist and from the layout of commit
-0068dbc, built with ``make final gds LAYOUT_THREADS=4``. We call that
-layout the current run below. Coordinates are those of the DEF, in which
+0068dbc, built with ``make final gds LAYOUT_THREADS=4``. That
+layout is called the current run below. Coordinates are those of the DEF, in which
 the core starts at 1.08 um.
 
 Outline
@@ -89,7 +89,7 @@ out of a region. At the core's utilization of 51.4% the cells need about
 141 um2, so a region needs about 312 um2, or 9.4 um of its 33.21 um stripe.
 The 30 pins of a lane need 11.5 um of edge, and the edge below each
 buffer's halo is 14.2 um long whatever the width, so the pins do not set
-it. We round up to 5% of the core width (``LANE_REGION_END = 0.05``,
+it. The band is rounded up to 5% of the core width (``LANE_REGION_END = 0.05``,
 197 sites or 10.64 um). That leaves 2.56 um of rows between the buffer's
 halo and the east edge of the region for the write-port registers and tie
 cells. The lane regions are then filled to 36 to 40%, still below the
@@ -103,8 +103,8 @@ to about 58%. A trial at 5% raised setup at sign-off from +28.3 to
 with no violation. Hold at the fast corner fell from +7.4 to +6.6 ps, on a
 scan link between two correlator flops 20 um east of the lane band
 (``u_chain1.u_correlator.u_stage3`` to ``u_chain0.u_correlator.u_stage6``).
-The worst hold path of the 12% layout was the same kind of link, so we
-take the 0.8 ps as a change of placement and scan order, not an effect of
+The worst hold path of the 12% layout was the same kind of link, so the
+0.8 ps is taken as a change of placement and scan order, not an effect of
 the band. The run record (Lane band) gives both layouts.
 
 .. table:: Region utilization (current run, ``scripts/region_utilization.py build/pnr/final.def``)
@@ -256,14 +256,14 @@ that rail's stacks, even where the rail is of the same net. Each M8 strap
 therefore runs along the middle of a row. It is 0.128 um wide, which keeps
 it clear of the 0.04 um stack pads on both rails of the row (0.23 um
 apart). The grid generator cuts the M8 straps short of the macros' stacks,
-so the macros keep all of theirs. Our first M8 straps were 0.36 um wide and
+so the macros keep all of theirs. The first M8 straps were 0.36 um wide and
 centred on rails of their own net, and the grid generator could not build
 the stacks of the rails under them (run record, Power grid on M8 and M9).
 
 The macros' supply pins are M4 stripes across their whole width, which only
 an M9 strap crossing them can reach while M3 to M7 stay free of power. The
 1.5 um pattern puts at least two straps over even the 6.08 um elastic
-buffer. We first used a 3 um pattern, and the drop estimate at the buffers
+buffer. A 3 um pattern came first, and the drop estimate at the buffers
 then reached 4.5%. Over logic, M9 straps of each net every 20 um gave 3.4%
 and 3.7% of static drop at sign-off, most of it along the M1 and M2 rails
 between stacks. At 10 um the drop is 2.0% per rail (run record, Whole

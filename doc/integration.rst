@@ -9,7 +9,7 @@ and takes ranked lists at its east edge on ``core_clk`` at 1.0 GHz. The
 outline was frozen with the RTL, so the figures on this page that come from
 the outline and the constraints do not move with later layouts. Figures
 measured on a layout name their run. What each port carries and does is
-in the interface specification, and we do not repeat it here.
+in the interface specification, and is not repeated here.
 
 Outline and pins
 ----------------
@@ -116,16 +116,16 @@ place of a leaf buffer, so gated and ungated flops see the same depth of
 tree.
 
 Balancing. The MAC balances its own registers to the same ``core_clk``
-root as ours. Our east port budgets count from the mean arrival of
-``core_clk`` at our registers, at each corner, so the chip should deliver
-``core_clk`` to our pin earlier than to the MAC's registers by our mean
+root as the block's. The block's east port budgets count from the mean arrival of
+``core_clk`` at its registers, at each corner, so the chip should deliver
+``core_clk`` to the block's pin earlier than to the MAC's registers by the block's mean
 latency in the table below. Then both ends switch together and neither
 borrows skew from the other. The lane ports work the other way. The PHY
-launches from its own copy of ``lane_clkN`` and never sees our tree, so
-the lane budgets count from the clock at our pin and our lane tree is
+launches from its own copy of ``lane_clkN`` and never sees the block's tree, so
+the lane budgets count from the clock at the block's pin and its lane tree is
 spent inside them. The chip's wires from the PHY must bring each lane's
-data to our pins between 0 and 400 ps after the edge of ``lane_clkN`` at
-our pin.
+data to the block's pins between 0 and 400 ps after the edge of ``lane_clkN`` at
+the block's pin.
 
 .. table:: Clock latency from the pin, func mode (make signoff from a clean checkout of 0068dbc)
 
@@ -244,11 +244,11 @@ layout that is taped out.
 Port budgets
 ------------
 
-Input budgets give the latest (max) and earliest (min) arrival at our pin
+Input budgets give the latest (max) and earliest (min) arrival at the block's pin
 after the clock edge, and output budgets the time that the receiver needs
 before the next edge (max) and after it (min). A budget counted from the
-mean arrival refers to the ``core_clk`` edge as our registers see it on
-average, and one counted from the pin refers to the edge at our clock pin.
+mean arrival refers to the ``core_clk`` edge as the block's registers see it on
+average, and one counted from the pin refers to the edge at the block's clock pin.
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints.
 
 .. table:: Port budgets, functional mode
@@ -272,7 +272,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints.
                   k = 4 to 15
    ============== ======================================== ============= ======== ========== ========== =====
 
-So the MAC has 450 ps from its clock edge to our command pins, and our
+So the MAC has 450 ps from its clock edge to the block's command pins, and its
 result outputs are at the pins 450 ps after the edge, leaving the MAC
 550 ps to take them across the die. ``scan_en`` is held constant in each
 mode by case analysis, low here and high in shift. In scan shift
@@ -282,10 +282,10 @@ logic, with the same drivers and loads.
 Static IR drop
 --------------
 
-Our limit is 3% of the supply per rail. The drops of the levels add, so
+The block's limit is 3% of the supply per rail. The drops of the levels add, so
 the block's share of the chip's limit is its own measured drop, taken with
 every supply pin held at the supply. The chip's grid may then drop the
-rest of the chip's limit between its supply and our pins.
+rest of the chip's limit between its supply and the block's pins.
 
 .. table:: Static drop of the block (make signoff from a clean checkout of 0068dbc)
 

@@ -89,7 +89,7 @@ clean clone of commit cc7593d (85.8 min; run record ECO 2 and
 ``runs/excerpts/signoff_eco2_cc7593d.txt``), which gave SIGNOFF PASS on
 1.0, 1.1 and 1.2 (27, 28 and 28 passed) with every own check and the views
 passing. On the 1.2 configuration setup at SS in func mode is +32.4 ps
-(1.1: +33.7 ps) and hold +7.5 ps (FF). Our own timing of the changed end
+(1.1: +33.7 ps) and hold +7.5 ps (FF). The project's own timing of the changed end
 points gives +10.5 ps or more for setup and +47.0 ps or more for hold at
 FF. The static drop (2.05%), power (133.92 mW), clock insertion and skew,
 and the Gray bus figures are those of 1.1; the wire grows by 1,407 um to
@@ -126,7 +126,7 @@ Open items
 
 - The setup margin at ``dropped_count`` rests on the carry multiplexer and
   the one group of spares beside the adder, which 1.2 fills (+10.5 ps in
-  our session, +32.4 ps in sign-off). A later metal change of the counters
+  the project's timing session, +32.4 ps in sign-off). A later metal change of the counters
   has no spare near them, and there is no spare flop.
 - Twelve masks are cut again, where keeping the touched nets' old wiring
   above M4 would have left M5 to M7 and V4 to V6; that did not route, and

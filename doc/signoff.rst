@@ -2,7 +2,7 @@ Foxglove-BRP sign-off
 =====================
 
 The block is signed off by the sign-off command with the configuration in
-``signoff/`` and by a few checks of our own, which cover the targets that
+``signoff/`` and by a few checks of the project's own, which cover the targets that
 the command does not measure. ``make signoff`` runs the command and then
 ``make own-checks``, also when the command fails, and fails if either does.
 The own checks can be run on their own at any stage from the clock tree on::
@@ -115,7 +115,7 @@ the neighbours.
 Two skew figures
 ----------------
 
-Our clock skew and sign-off's are measured differently, and the two should
+The own clock skew and sign-off's are measured differently, and the two should
 not be compared directly. On the routed layout of f55c899, ``make
 clock-latency`` at commit c773394 gives 24.4 ps for ``core_clk`` at SS,
 while the whole sign-off run on that layout reports a ``clock_skew_ns`` of
@@ -134,12 +134,12 @@ while the whole sign-off run on that layout reports a ``clock_skew_ns`` of
                      mode and corner                           corner, the worst reported
    ================= ========================================= ==========================================
 
-Both effects make our figure the larger one. Taking the late arrival
+Both effects make the own figure the larger one. Taking the late arrival
 stretches the spread by the derate, and the memories of ``core_clk`` sit
 up to 2.8 ps after the last flop at SS. Measured the way sign-off measures
-it, our session gives 17.2 ps at SS and 17.7 ps at FF on the same SPEF,
+it, the project's timing session gives 17.2 ps at SS and 17.7 ps at FF on the same SPEF,
 against sign-off's 17.3 and 17.9 ps from its own extraction. The 58 ps
-that our check gave before the SPEF came from wires estimated from the
+that the own check gave before the SPEF came from wires estimated from the
 placement with the platform's wire values, not from a difference of
 definition.
 

@@ -266,7 +266,7 @@ is not loaded and clears nothing, and a bank read loads the reply register
 with a bank word and clears nothing either.
 
 A failure or a drop in a clearing cycle loads the counter with that
-cycle's count in place of zero, so we lose no event. No bad packet can end
+cycle's count in place of zero, so no event is lost. No bad packet can end
 in that cycle, since the parser takes one word a cycle and the word that it
 takes then is the one that completes the read or the write. ID reads
 0x46420003 in release 1.2, 0x46420002 in release 1.1 and 0x46420001 in

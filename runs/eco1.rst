@@ -2,7 +2,7 @@ ECO 1 (release 1.1)
 ===================
 
 Release 1.1 changes the host unit in two ways. A write to ERRORS (0x05)
-now clears its three counters, and ID reads 0x46420002. We made the change
+now clears its three counters, and ID reads 0x46420002. The change was made
 as an ECO on the routed database of 1.0, not as a new layout, so the
 outline, the pins, the clock tree and every 1.0 cell that the change does
 not need stay where chip integration already has them. The ECO is a script
@@ -113,7 +113,7 @@ of 7 columns by 5 rows over the core. A grid point over a macro or its
    ==================== ===== ==============================================
 
 The gates are under ``dont_touch``, their outputs are open, and they are in
-no scan chain. We added no spare flop. A flop would need a clock from a
+no scan chain. No spare flop was added. A flop would need a clock from a
 leaf of the frozen tree, a scan input and an enable, and with a tied clock
 it would be of no use, so a later fix that needs a new register cannot come
 from the spares. The rule for placement is that every core point outside
@@ -226,12 +226,14 @@ The worst setup path is the one of 1.0, in the ranking unit, so sign-off
 times every patch path, ``dropped_count[7]`` among them, at +33.7 ps or
 more. The layout tool read +23.3 ps there. On the layout of dad4255 the two
 timers differed the other way on the same path (+10.6 against +2.2 ps), so
-we take neither as a margin for the other.
+neither is taken as a margin for the other.
 
 The ``frozen`` check counts 589 cells added (142 patch cells, 385 spare
 cells and 62 repair buffers), 92 removed, 11 moved, none resized, and 576
-nets rerouted. That count of nets is not made the same way as ours above
-(485 changed or new, 92 removed), and we have not matched the two. The ECO bench
+nets rerouted. That count of nets is not made the same way as the own count above
+(485 changed or new, 92 removed); the two were matched later, for
+release 1.2 (run record ECO 2, Nets rerouted, own count against
+sign-off's: 485 - 1 clock net + 92 removed = 576). The ECO bench
 passed 12 of 12 runs on the RTL and on both netlists, with line and branch
 coverage of 99.5% and 98.4%, and the mutant runs caught 29 of 30 (all) and
 19 of 20 (control). The two survivors are those of 1.0 (mutants 25 and 104
@@ -299,7 +301,7 @@ No metal-only change was tried on the spares, so their use rests on the
 list and the procedure in the integration notes alone. The margin of the
 patch rests on one path, the ripple carry of ``dropped_count``, which is the
 ECO's worst path in the layout tool. Sign-off reports only its worst path
-per check, so we have no sign-off figure for the patch path itself, only
+per check, so there is no sign-off figure for the patch path itself, only
 that it is +33.7 ps or more. The 18 neighbour nets were not timed apart
 from the whole sign-off. The 1.0 layout keeps its 11 lane tie cells outside
 their regions, because the fix is part of the ECO only.

@@ -2,8 +2,8 @@ Lane band
 =========
 
 The layout picture of commit c773394 showed the four lane regions, 12% of
-the core width, nearly empty. We measured every region of the routed
-layout with ``scripts/region_utilization.py build/pnr/final.def``, which
+the core width, nearly empty. Every region of the routed
+layout was measured with ``scripts/region_utilization.py build/pnr/final.def``, which
 counts the cell area (taps included, fill left out) against the area of the
 rows, so macros and their halos drop out. Each lane region held about
 73 um2 of cells in 678 um2 of rows, against 51.6% for the core::
@@ -25,7 +25,7 @@ lane's buffer takes 170 um2 of each region's rows. At the core's
 utilization the cells need about 142 um2, so a region needs about 312 um2,
 or 9.4 um of its 33.21 um stripe. The 30 pins of a lane take 11.5 um of the
 14.2 um of edge below the buffer's halo, which does not change with the
-width. We rounded up to 5% of the width (``LANE_REGION_END = 0.05``,
+width. It was rounded up to 5% of the width (``LANE_REGION_END = 0.05``,
 10.64 um), which leaves 2.56 um of rows beside the buffer's pin edge, and
 gave the 14.9 um to the correlator stripes. The correlators have no fence,
 so the placer fills the wider stripe by itself. Apart from a check in the
@@ -86,20 +86,20 @@ order. In the 12% layout the worst hold path is the same kind of link
 Decision
 --------
 
-We first kept the 12% band. The trial was better in setup (+5.4 ps), Gray
+The 12% band was kept at first. The trial was better in setup (+5.4 ps), Gray
 delay (-8.7 ps) and lane clock insertion, with equal Gray skew and no
-router violation, but hold fell by 0.8 ps, and we had asked a floorplan
+router violation, but hold fell by 0.8 ps, and the rule then in force asked a floorplan
 change to be no worse than the layout it replaces in setup, hold and
 router violations.
 
-We then adopted the 5% band (``LANE_REGION_END = 0.05``) in commit
+The 5% band was then adopted (``LANE_REGION_END = 0.05``) in commit
 0068dbc. A band is sized from its contents when they fill far less of it
 than the core's utilization, and the lane regions held 10.6 to 10.8%
 against 51.6%. Hold stays positive at +6.6 ps. The path that lost the
 0.8 ps is a scan link between two correlator flops at x = 32 to 33 um,
 20 um east of the new band and outside every lane region, and the worst
-hold path of the 12% layout is a link of the same kind. We count the
-difference as noise from the new placement and scan order, not as an
+hold path of the 12% layout is a link of the same kind. The
+difference counts as noise from the new placement and scan order, not as an
 effect of the band. Setup, Gray delay, lane clock insertion and the
 density of the correlator stripes all improved.
 
@@ -110,7 +110,7 @@ The layout of 0068dbc was built with ``make final gds LAYOUT_THREADS=4``.
 Against the trial it adds only the M8 straps of commit aa29da0 (run
 record, Power grid on M8 and M9), which carry no signal. Its setup and hold
 slacks and their paths, its cell area and its region figures are those of
-the trial. We ran the sign-off groups placement, grid, macros, electrical,
+the trial. The sign-off groups placement, grid, macros, electrical,
 slack, routing and clocks on it (``--out build/signoff_band``), and
 ``make own-checks``, whose clock and Gray figures come from the SPEF of
 ``make extract``::
@@ -170,7 +170,7 @@ register skew by 1.3 ps. The Gray skew rose by 6.6 ps at SS, on the write
 buses of lanes 3 and 1 (124.8 to 157.2 ps and 137.2 to 169.2 ps). The
 worst slew rose by 24 ps, on ``rebuffer362`` in correlator stripe 3, which
 drives a write data pin of the chain 3 window memory about 36 um east of
-it. We did not look further into these changes.
+it. These changes were not looked into further.
 
 Not checked
 -----------

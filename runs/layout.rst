@@ -105,7 +105,7 @@ west by whole sites until its pin edge lies on an M5 track (0.324 um for
 the east column). Detailed routing then ended with no violation.
 
 **Macro clock arrival.** The tree builder puts the macros of a clock on a
-tree of their own. We take the macro clock pins off before the tree is built
+tree of their own. The flow takes the macro clock pins off before the tree is built
 and join them afterwards. Hung on the nearest register leaf, a window memory
 was clocked at 255 ps against 212 ps for the registers, because its two
 25 fF clock pins slowed that leaf by 30 ps. Each macro now gets a BUFx12f of

@@ -1,10 +1,10 @@
 Own timing on extracted parasitics
 ==================================
 
-Our clock-latency and Gray-bus figures used to come from wires estimated
+The own clock-latency and Gray-bus figures used to come from wires estimated
 from the placement, also on the routed layout. They now come from the SPEF
 that ``make extract`` writes from the final database. This record compares
-the two on the same layout and sets our skew figure beside sign-off's.
+the two on the same layout and sets the own skew figure beside sign-off's.
 
 Runs
 ----
@@ -47,7 +47,7 @@ Every figure passes in both runs. The clock figures fell most. At SS the
 estimate put ``core_clk`` between 209.5 and 267.2 ps, and extraction puts
 it between 165.4 and 189.8 ps. The estimate charges every clock wire
 51 ohm/um, whatever its layer, where the platform gives M4 to M7 12 to
-20 ohm/um. We did not check which layers the tree was routed on. The Gray
+20 ohm/um. Which layers the tree was routed on was not checked here. The Gray
 figures changed by less than 4 ps.
 
 The new script also counts each memory's second clock pin. The old one
@@ -79,9 +79,9 @@ Skew against sign-off
 ---------------------
 
 Sign-off reports a ``clock_skew_ns`` of 17.9 ps for this layout (``core_clk``
-at FF, whole sign-off run of f55c899), against our 24.4 ps. Sign-off takes
-the flops alone, each at the midpoint of its early and late arrival. We take
-the memories too, at the late arrival. Timed that way in our own session on
+at FF, whole sign-off run of f55c899), against the own 24.4 ps. Sign-off takes
+the flops alone, each at the midpoint of its early and late arrival. The own check takes
+the memories too, at the late arrival. Timed that way in the project's own session on
 the same SPEF, ``core_clk`` gives 17.2 ps at SS and 17.7 ps at FF, against
 sign-off's 17.3 ps and 17.9 ps from its own extraction, so the two agree once
 the definitions match. The 22.0 ps in the layout record belongs to the
@@ -115,4 +115,4 @@ Not checked
 The memories have a typical view only, so their clock pins' latencies are
 estimates. The typical corner was not run. The SPEF of ``make extract`` was
 compared with sign-off's own extraction only through the clock figures
-above (sign-off's mean arrival at SS is 1.8 ps later than ours).
+above (sign-off's mean arrival at SS is 1.8 ps later than the own figure's).

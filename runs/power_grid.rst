@@ -9,7 +9,7 @@ under it lost every via stack to M9. These runs added M8 in two ways on
 commit c773394. The second one is the grid that the flow now builds.
 
 Each layout was built with ``make final gds LAYOUT_THREADS=4``. The first
-attempt stopped in the grid stage, which we ran alone on the database of
+attempt stopped in the grid stage, which was then run alone on the database of
 ``4_scan`` to read the grid generator's messages and its list of vias that
 it could not place (``pdngen -failed_via_report``). The second was checked
 with::
@@ -38,8 +38,8 @@ as obstructed (300 on VDD, 307 on VSS), all on the rails under the straps.
 These rails were now joined to M8 by vias along their whole length
 (``VIA23_1_1071_114_114`` and up, 122 um long, with metal on M3 to M7 over
 the whole row), since M2 and M8 run the same way. Such a via would wall
-off the vertical routing tracks on M3, M5 and M7 along every strap, so we
-did not route this layout.
+off the vertical routing tracks on M3, M5 and M7 along every strap, so this
+layout was not routed.
 
 Diagnosis: any M8 strap over a rail takes away that rail's stacks,
 whatever its net. An M8 strap must cover no rail at all.
@@ -50,8 +50,8 @@ Attempt 2: narrow M8 straps in the middle of a row
 Each M8 strap now runs along the middle of a row. The rails are 0.27 um
 apart, and each via stack puts a 0.04 um high landing pad on M8 over its
 rail, which leaves 0.23 um between the pads of the two rails of a row. Less
-the 0.04 um spacing on each side, a strap can be at most 0.15 um wide. We
-use 0.128 um (``PDN_M8_WIDTH``), which keeps 0.051 um to the pads. The
+the 0.04 um spacing on each side, a strap can be at most 0.15 um wide. The
+grid uses 0.128 um (``PDN_M8_WIDTH``), which keeps 0.051 um to the pads. The
 strap ends (128 nm edges) then fall under the deck's spacing rule for edges
 of 120 to 500 nm, which stock blocks break too, and not under the 80 nm rule
 for edges of 80 to 120 nm, which sign-off judges. One strap of each net
@@ -88,8 +88,8 @@ elastic buffer, which the M8 straps do not cross, and elsewhere the drop is
 in the M1 and M2 rails between stacks. The M8 straps only add paths between
 M9 straps.
 
-Sign-off's drc ran on 62 of the die's 308 windows. We also ran the deck's
-rules for M7, V7, M8, V8 and M9 alone on the whole GDS with KLayout. They
+Sign-off's drc ran on 62 of the die's 308 windows. The deck's
+rules for M7, V7, M8, V8 and M9 were also run alone on the whole GDS with KLayout. They
 gave markers only in rules that stock blocks break too: M8.W.2 (28,248),
 M8.S.8 (2,217), M8.S.6 (1,091) and V7.M8.AUX.2 (6). M8.S.8 asks for 1 um
 between M8 shapes beside an edge of 1 um or more. Every long strap breaks
@@ -121,7 +121,7 @@ Stop on left-out vias
 The grid stage now stops when the grid generator leaves out any via, and
 names its report (``build/pnr/5_pdn_failed_vias.txt``). Rails whose stacks
 are blocked are reported as channels, but a via left out elsewhere, for
-example over a macro, leaves no other trace. We saw the stop fire once with
+example over a macro, leaves no other trace. The stop was seen to fire once with
 ``PDN_MACRO_M9_PITCH=0.9`` given on the command line, where 110 stacks from
 M4 to M9 on two bank memories could not be built::
 
@@ -132,5 +132,5 @@ Not checked
 
 These runs did not run the whole sign-off, nor the groups other than those
 named above. Attempt 1 was not routed. The count of markers in stock rules
-before the change was not recorded, so we cannot say how many the M8
-straps added in sign-off's windows (43,861 in 16 stock rules after).
+before the change was not recorded, so the number that the M8
+straps added in sign-off's windows is not known (43,861 in 16 stock rules after).

@@ -71,7 +71,7 @@ note.
 
 The own clock and Gray figures are timed on the SPEF that `make extract`
 writes from the final database. The kit has one set of extraction rules, and
-sign-off uses it at every corner, so one SPEF serves SS and FF. Our clock
+sign-off uses it at every corner, so one SPEF serves SS and FF. The own clock
 skew counts the macros' clock pins and the late arrival, so it reads higher
 than sign-off's `clock_skew_ns` (24.3 ps); doc/signoff.rst defines both.
 Macro timing, power and drop rest on the SRAMs' typical-only models, so
@@ -179,7 +179,7 @@ documents only.
 | setup slack, worst (func, SS) | 0 | +33.7 ps | +32.4 ps |
 | setup slack of `dropped_count[7]` (func, SS) | 0 | +42.1 ps | +32.4 ps |
 | hold slack, worst (FF) | 0 | +7.5 ps | +7.5 ps |
-| changed end points, worst setup in our session (func, SS) | 0 | +23.2 ps | +10.5 ps |
+| changed end points, worst setup in the project's timing session (func, SS) | 0 | +23.2 ps | +10.5 ps |
 | static IR drop | 3% | 2.05% | 2.05% |
 | wire length | none | 249,995 um | 251,402 um |
 | placed cells, cell area | none | 66,516, 11,398 um2 | 66,516, 11,398 um2 |
@@ -208,7 +208,7 @@ Open items and known weaknesses:
 - The core scan chains hold 1,633 or 1,634 flops each.
 - Release 1.2's setup margin rests on the carry multiplexer of bit 4 and
   the one group of ten spares beside the adder, which it fills: +10.5 ps
-  at `dropped_count[7]` in our session, +32.4 ps in sign-off. A later
+  at `dropped_count[7]` in the project's timing session, +32.4 ps in sign-off. A later
   metal change of the counters has no spare near them. There is no spare
   flop.
 - Release 1.2 cuts twelve masks (M2 to M7, V1 to V6), not the seven of the
@@ -219,8 +219,8 @@ Open items and known weaknesses:
 - Several nets of 1.1 that the patch reads gained long routes to far spare
   groups (87 to 98 um for list bit e3's `_050290_` and the inverted list
   valid `net2323`); they
-  carry the timing of the low sums, which have 46.9 ps or more in our
-  session.
+  carry the timing of the low sums, which have 46.9 ps or more in the
+  project's timing session.
 - The view comparison of the first 1.2 patch read only the single-line
   tables of the Liberty models (376 of 1,340 each); it reads all of them
   now (runs/eco2.rst, What failed on the way).
