@@ -20,8 +20,8 @@ floorplan in [doc/floorplan.rst](doc/floorplan.rst), the design review in
 scripts in [doc/signoff.rst](doc/signoff.rst), and what chip integration
 needs in [doc/integration.rst](doc/integration.rst). The release note of 1.0
 is [doc/release-1.0.rst](doc/release-1.0.rst), that of 1.1
-[doc/release-1.1.rst](doc/release-1.1.rst), and the note on the 1.2
-the 1.2 release note [doc/release-1.2.rst](doc/release-1.2.rst).
+[doc/release-1.1.rst](doc/release-1.1.rst), and that of 1.2
+[doc/release-1.2.rst](doc/release-1.2.rst).
 The run records are in [runs/](runs/).
 
 ## Status
