@@ -24,6 +24,10 @@ SIMULATE = poppy sim
 # A macro for the simulation above: $(SIMULATE_DEFINE)NAME
 SIMULATE_DEFINE = -D
 
+# Four-state simulation whose value-change dump holds unpacked arrays too:
+# sources, then --top TOP
+SIMULATE_DUMP = poppy sim --threads $(SIM_THREADS) +vcd_arrays
+
 # Gate netlist from X, specify blocks off: sources, then --top TOP
 SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIM_THREADS) --seed 1
 
@@ -39,3 +43,11 @@ layout_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) | laypnr -exi
 
 # Register-by-register comparison of two netlists: GOLDEN CANDIDATE WORK_DIR
 COMPARE_NETLISTS = EQUIV_THREADS=$(EQUIV_THREADS) tools/compare_netlists.sh
+
+# Four-state simulation of a file list with more than one top:
+# $(call simulate_tops,FILE_LIST,TOPS), then plusargs
+simulate_tops = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) $(foreach top,$(2),--top $(top))
+
+# Equivalence of a 1.3 netlist with the 1.2 RTL, clock gates as enables:
+# NETLIST WORK_DIR STAGES_DIR SOURCES..
+PROVE_LP_EQUIVALENCE = EQUIV_THREADS=$(EQUIV_THREADS) tools/lp_equivalence.sh
