@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff eco2-signoff clean FORCE
+.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff eco2-signoff lp-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -136,25 +136,35 @@ early-synth: $(SYNTH_NETLIST)
 
 # Continuous integration
 # Every step runs, so that one landing shows all that fails. The ECO's
-# bench runs on its patched source copy.
+# bench runs on its patched source copy. The 1.3 flow runs beside the rest,
+# its lines marked "lp:", in a process group of its own, which an interrupt
+# stops as a whole.
 ci:
 	status=0; \
+	set -m; $(MAKE) lp-ci > >(sed -u 's/^/lp: /') 2>&1 & lp_ci=$$!; set +m; \
+	trap 'kill -- -$$lp_ci 2>/dev/null; exit 130' INT TERM; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
 	$(MAKE) eco-source && signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco2-source && signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco2-probes || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
+	wait $$lp_ci || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts
 # 1.0 first, then the 1.1 ECO on its database, then the 1.2 ECO on 1.1's. The routed DEF and the GDS are
 # the last layout stages' outputs. The project's own checks and the views
-# run after the command, also when it fails.
+# run after the command, also when it fails. The 1.3 layout is built beside
+# that chain and signed off after it, because two whole sign-off runs at once
+# may not fit in memory, and --record rewrites one file for every
+# configuration.
 include checks.mk
 include views.mk
 include eco.mk
 include digest.mk
 include eco2.mk
+include lp.mk
+include power.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
 # ECO2_SIGNOFF_ARGS to one ECO's alone. --record renews runs/signoff.csv, and --release runs the release
@@ -168,9 +178,16 @@ ECO2_SIGNOFF_CONFIG := signoff/$(TOP)-$(ECO2).toml
 
 signoff:
 	status=0; \
+	set -m; $(MAKE) lp-layout > >(sed -u 's/^/lp: /') 2>&1 & lp_layout=$$!; set +m; \
+	trap 'kill -- -$$lp_layout 2>/dev/null; exit 130' INT TERM; \
 	$(MAKE) base-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	if wait $$lp_layout; then \
+	  $(MAKE) lp-signoff || status=1; \
+	else \
+	  echo "signoff: the 1.3 layout failed, so its sign-off did not run"; status=1; \
+	fi; \
 	exit $$status
 
 base-signoff: $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.spef $(GDS)
@@ -195,6 +212,6 @@ eco2-signoff: $(ECO2_SYNTH) $(addprefix $(ECO2_DIR)/pnr/,final.def final.spef) $
 	exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2)
+	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2) $(LP_DIR)
 
 FORCE:
