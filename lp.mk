@@ -202,6 +202,22 @@ lp-views: $(LP_PNR)/spares.txt $(LP_GDS)
 	$(LP_SETTINGS) $(MAKE) --no-print-directory views VIEW_DIR=$(LP_DIR)/views VIEW_SOURCE=$(LP_PNR) \
 	  VIEW_GDS=$(LP_GDS) VIEW_SPARES=$(LP_PNR)/spares.txt VIEW_STAMP=$(LP)_views
 
+# Abstract and models against the 1.2 views, which chip integration has:
+# the pins must be the same, the timing models are taken again
+.PHONY: lp-view-compare
+lp-view-compare:
+	$(MAKE) --no-print-directory eco2-views lp-views
+	python3 scripts/compare_abstract.py $(ECO2_DIR)/views $(LP_DIR)/views | tee $(LP_DIR)/views/compare.txt
+
+# Power against 1.2, from the two sign-off runs' power tables
+.PHONY: lp-power-compare
+lp-power-compare:
+	python3 scripts/power_compare.py build/signoff/$(TOP)-$(ECO2)/power/instances.tsv \
+	  build/signoff/$(TOP)-$(LP)/power/instances.tsv --def $(ECO2_DIR)/pnr/final.def $(LP_PNR)/final.def \
+	  --names 1.2 1.3 > $(LP_DIR)/power_compare.txt.new
+	mv $(LP_DIR)/power_compare.txt.new $(LP_DIR)/power_compare.txt
+	head -8 $(LP_DIR)/power_compare.txt
+
 # Sign-off
 # The command, then the own checks and the views, which run also when it fails
 lp-signoff: lp-layout
@@ -209,6 +225,8 @@ lp-signoff: lp-layout
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) lp-own-checks || status=1; \
 	$(MAKE) lp-views || status=1; \
+	$(MAKE) lp-view-compare || status=1; \
+	$(MAKE) lp-power-compare || status=1; \
 	exit $$status
 
 # Continuous integration of 1.3: the bench on its source copy, and the flow
