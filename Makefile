@@ -164,6 +164,7 @@ include eco.mk
 include digest.mk
 include eco2.mk
 include lp.mk
+include lp_check.mk
 include power.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
