@@ -137,6 +137,19 @@ $(LP_PNR)/images/congestion.png: $(LP_PNR)/10_route.odb flow/image.tcl
 	IMAGE_DEF=$(LP_PNR)/10_global.def IMAGE_CONGESTION=1 IMAGE_FILE=$@ $(LP_SETTINGS) $(DRAW) > $(@:.png=.log) 2>&1 \
 	  || { tail -20 $(@:.png=.log); exit 1; }
 
+# Pictures for the documents, committed; remake them with make lp-doc-images.
+# The second marks the clock gates: cyan those of the correlators, which 1.2
+# has too, and yellow the others.
+.PHONY: lp-doc-images
+lp-doc-images: $(LP_PNR)/final.def flow/image.tcl flow/eco_image.tcl scripts/gate_picture.py
+	@mkdir -p $(LP_PNR)/images doc/images
+	IMAGE_DEF=$< IMAGE_FILE=$(LP_PNR)/images/plain.png IMAGE_PLAIN=1 $(LP_SETTINGS) $(DRAW) \
+	  > $(LP_PNR)/images/doc.log 2>&1 || { tail -20 $(LP_PNR)/images/doc.log; exit 1; }
+	convert $(LP_PNR)/images/plain.png -resize 760x -colors 64 doc/images/$(LP)_layout.png
+	IMAGE_DEF=$< IMAGE_FILE=$(LP_PNR)/images/gates.png IMAGE_REGION=spares $(LP_SETTINGS) $(ECO_DRAW) \
+	  > $(LP_PNR)/images/gates.log 2>&1 || { tail -20 $(LP_PNR)/images/gates.log; exit 1; }
+	python3 scripts/gate_picture.py $< $(LP_PNR)/images/gates.png doc/images/$(LP)_gates.png
+
 # Everything that the sign-off of 1.3 reads
 lp-layout: $(LP_SYNTH) $(LP_PNR)/final.def $(LP_PNR)/final.spef $(LP_PNR)/spares.txt $(LP_GDS)
 
@@ -150,9 +163,12 @@ lp-equivalence: $(LP_PNR)/8_place.v $(LP_SYNTH)
 lp-early: $(LP_PNR)/8_place.odb
 	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_PNR)/8_place.def
 
-# Floorplan and scan targets on the 1.3 settings
+# Floorplan and scan targets on the 1.3 settings. The outline is the one
+# fixed at RTL freeze, so it binds in place of the 54% start.
+FROZEN_CORE := 212.922 133.11
 lp-check-targets: $(LP_PNR)/8_place.odb $(LP_MERGED_CONFIG)
-	python3 scripts/check_floorplan.py --config $(LP_MERGED_CONFIG) --floorplan $(LP_PNR)/4_scan.def \
+	python3 scripts/check_floorplan.py --config $(LP_MERGED_CONFIG) --frozen-outline $(FROZEN_CORE) \
+	  --floorplan $(LP_PNR)/4_scan.def \
 	  --placed $(LP_PNR)/8_place.def
 
 # Own checks

@@ -152,7 +152,7 @@ def check_settings(settings, report):
     report.check(int(settings.get("SCAN_CORE_CHAINS", 0)) == 12, "twelve core scan chains")
 
 
-def check_utilization(floorplan, sizes, settings, report):
+def check_utilization(floorplan, sizes, settings, report, frozen=None):
     left, bottom, right, top = floorplan.core()
     area = 0.0
     for master, _ in floorplan.components.values():
@@ -161,8 +161,15 @@ def check_utilization(floorplan, sizes, settings, report):
     core_area = (right - left) * (top - bottom)
     utilization = 100.0 * area / core_area
     target = float(settings.get("CORE_UTILIZATION", 54))
-    report.check(abs(utilization - target) <= 1.0,
-                 f"utilization at the floorplan {utilization:.2f}% within 1 point of {target:g}%")
+    if frozen:
+        # A later netlist in the frozen outline: the outline binds, and the
+        # utilization follows from the netlist
+        report.check(abs(right - left - frozen[0]) < 0.001 and abs(top - bottom - frozen[1]) < 0.001,
+                     f"core {right - left:.3f} x {top - bottom:.3f} um is the frozen outline "
+                     f"{frozen[0]:g} x {frozen[1]:g} um (utilization at the floorplan {utilization:.2f}%)")
+    else:
+        report.check(abs(utilization - target) <= 1.0,
+                     f"utilization at the floorplan {utilization:.2f}% within 1 point of {target:g}%")
     aspect = (right - left) / (top - bottom)
     report.check(abs(aspect - 1.6) <= 0.02, f"core {right - left:.2f} x {top - bottom:.2f} um, aspect {aspect:.3f}")
     registers = [m for m, _ in floorplan.components.values() if re.match(r"(DFF|SDF)", m)]
@@ -486,6 +493,9 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--floorplan", default="build/pnr/4_scan.def", help="DEF at the floorplan, with scan flops")
     parser.add_argument("--placed", default="build/pnr/8_place.def", help="DEF after placement")
+    parser.add_argument("--frozen-outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core of a later release in the outline fixed at RTL freeze (um), held in place "
+                             "of the utilization target")
     args = parser.parse_args()
 
     report = Report()
@@ -499,7 +509,7 @@ def main():
     placed = Def(args.placed)
 
     check_settings(settings, report)
-    check_utilization(floorplan, sizes, settings, report)
+    check_utilization(floorplan, sizes, settings, report, args.frozen_outline)
     check_macros(placed, sizes, settings, report)
     check_keepouts(placed, sizes, settings, report)
     check_pins(placed, report)
