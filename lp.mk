@@ -173,7 +173,7 @@ lp-check-targets: $(LP_PNR)/8_place.odb $(LP_MERGED_CONFIG)
 
 # Own checks
 # The 1.0 checks on the final 1.3 layout and source copy, the clock and Gray
-# checks timed on its extracted parasitics
+# checks timed on its extracted parasitics, and the lockstep runs with 1.2
 LP_CHECKS := $(LP_DIR)/checks
 
 lp-own-checks: lp-source
@@ -183,6 +183,7 @@ lp-own-checks: lp-source
 	  CHECK_CHAINS=$(LP_PNR)/scan_chains.txt CHECK_RTL="$(LP_RTL)" CHECK_TB_DIR=$(LP_SRC)/tb || status=1; \
 	$(MAKE) --no-print-directory lp-check-targets || status=1; \
 	$(MAKE) --no-print-directory lp-probes || status=1; \
+	$(MAKE) --no-print-directory lp-lockstep || status=1; \
 	exit $$status
 
 # Coincidence probes of the 1.2 bench on the 1.3 RTL, as for 1.2
