@@ -550,6 +550,43 @@ with free gates are nearest the host unit's centroid at (204.5, 44.0) um:
    ``spare_g36`` 2          51.0
    ============= ========== ===============
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the 1.2 function in the same outline, with
+the same pin map, macro places and abstract pins (``make lp-view-compare``
+compares them with 1.2's, shape for shape), so the block drops into the
+chip where 1.2 stood. Every mask, the Liberty models, the netlists and the
+SPEF are new and are taken again. ``make lp-views`` writes them into
+``build/lp/views``, with a new spare list whose five groups ``spare_h0`` to
+``spare_h4`` stand beside the host's counters and parser.
+
+Its clock tree is new, so the balancing above changes. The chip should
+deliver ``core_clk`` to the block's pin earlier than to the MAC's
+registers by 1.3's mean latency:
+
+.. table:: Clock latency from the pin in release 1.3, func mode (working build at commit a746323)
+
+   =================== ============== ============ =============== ===============
+   sinks               clock          sinks        SS (ps)         FF (ps)
+                                                   least/mean/most least/mean/most
+   =================== ============== ============ =============== ===============
+   all flops           ``core_clk``   19,606       200/214/224     117/125/132
+   command captures    ``core_clk``   64           214/216/216     126/127/128
+   ``cmd_ready``       ``core_clk``   1            215             128
+   ``res_ready``       ``core_clk``   2            216             127
+   captures
+   result launches     ``core_clk``   67           211/214/219     124/126/127
+   macro clock pins    ``core_clk``   16           207/213/218     122/125/131
+   =================== ============== ============ =============== ===============
+
+The lane trees stay inside the lane budgets as before; their figures are in
+``build/lp/checks/timing/clock_latency.txt``. ``res_ready`` now reaches two
+flops and the enables of the result registers' clock gates, which the
+functional constraints time as before. The power figure for the chip's
+budget is 100.30 mW on the workload at the typical corner, of which
+65.68 mW are the memories by model and by the locked estimates.
+
 Estimates
 ---------
 

@@ -63,6 +63,9 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-25   cc7593d clean, 1.2           +32.4     0         +7.5      n/r      0     11,398       ``eco2.rst``
    2026-12-25   cc7593d release run, 1.2     +32.4     0         +7.5      n/r      0     11,398       ``signoff.rst``
    2026-12-25   4d4ac42 clean + release, 1.2 +32.4     0         +7.5      n/r      0     11,398       ``signoff.rst``
+   2026-12-25   none    1.3, first layout    +26.5     0         +10.0     0        0     n/r          ``power.rst``
+   2026-12-25   8ebca92 1.3, sign-off        +41.7     0         +7.9      0        0     11,314       ``power.rst``
+   2026-12-25   a746323 1.3, sign-off record +41.7     0         +7.9      0        0     11,314       ``power.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

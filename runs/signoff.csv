@@ -44,3 +44,19 @@ foxglove_brp-eco2,setup_slack_ns,0.032449
 foxglove_brp-eco2,synth_cells,59876
 foxglove_brp-eco2,timed_endpoints,81388
 foxglove_brp-eco2,wire_length_um,251402
+foxglove_brp-lp,bench_latency_cycles,143
+foxglove_brp-lp,bench_subfield_ns,290.9
+foxglove_brp-lp,cell_area_um2,11314.3
+foxglove_brp-lp,core_area_um2,28342
+foxglove_brp-lp,die_area_um2,29094.1
+foxglove_brp-lp,excepted_endpoints,224
+foxglove_brp-lp,exceptions,10
+foxglove_brp-lp,hold_slack_ns,0.007855
+foxglove_brp-lp,max_delays_ns,0.7
+foxglove_brp-lp,period_ns,1
+foxglove_brp-lp,power_mw,100.295
+foxglove_brp-lp,setup_slack_ns,0.041693
+foxglove_brp-lp,stdcell_power_mw,34.6184
+foxglove_brp-lp,synth_cells,56326
+foxglove_brp-lp,timed_endpoints,82034
+foxglove_brp-lp,wire_length_um,245617

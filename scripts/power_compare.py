@@ -40,10 +40,10 @@ def summary(rows):
 
 
 def gated_sinks(path):
-    """Flops, flops behind a clock gate and macro clock pins behind one, from a DEF"""
+    """Flops, flops behind a clock gate and macro clock pins behind one, from a DEF.
+    A gate's clock reaches its sinks through buffers that the tree adds."""
     masters = {}
-    gated_flops = 0
-    gated_macro_pins = 0
+    nets = []
     section = None
     with open(path) as text:
         for line in text:
@@ -63,15 +63,29 @@ def gated_sinks(path):
                 while ";" not in line:
                     line = next(text)
                     net += line
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)
-                if not any(pin == "GCLK" and masters.get(name, "").startswith("ICG") for name, pin in pins):
-                    continue
-                for name, pin in pins:
-                    master = masters.get(name, "")
-                    if pin == "CLK" and is_flop(master):
-                        gated_flops += 1
-                    elif master.startswith("fake"):
-                        gated_macro_pins += 1
+                nets.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net))
+    output_net = {}
+    for index, pins in enumerate(nets):
+        for name, pin in pins:
+            if pin in ("Y", "GCLK"):
+                output_net[name] = index
+    gated = [output_net[name] for name, master in masters.items()
+             if master.startswith("ICG") and name in output_net]
+    seen = set(gated)
+    gated_flops = 0
+    gated_macro_pins = 0
+    while gated:
+        index = gated.pop()
+        for name, pin in nets[index]:
+            master = masters.get(name, "")
+            if pin == "CLK" and is_flop(master):
+                gated_flops += 1
+            elif master.startswith("fake"):
+                gated_macro_pins += 1
+            elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and name in output_net:
+                if output_net[name] not in seen:
+                    seen.add(output_net[name])
+                    gated.append(output_net[name])
     flops = sum(1 for master in masters.values() if is_flop(master))
     if not flops:
         raise ReportError(f"{path}: no flop")
