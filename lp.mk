@@ -23,8 +23,11 @@ LP_SIGNOFF_ARGS ?=
 
 # Source copy
 # The bench and its cases come out exactly as those of 1.2, since the power
-# patch changes only the RTL and the two documents.
-STAMP_FILES_lp_source = $(ECO_COPIED) $(LP_DOCS) $(ECO2_PATCHES) $(LP_PATCH) scripts/eco_design.py
+# patch changes only the RTL and the two documents. The 1.2 bench reads its
+# cases from the 1.2 copy unless a run names other ones, so every 1.3 run
+# names the 1.3 copy's.
+STAMP_FILES_lp_source = $(ECO_COPIED) $(LP_DOCS) $(ECO2_PATCHES) $(LP_PATCH) scripts/eco_design.py \
+  scripts/bench_cases.py
 STAMP_TEXT_lp_source = $(LP) $(LP_PATCHES)
 
 lp-source: $(LP_DESIGN)
@@ -39,6 +42,7 @@ $(LP_DESIGN): $(STAMPS)/lp_source.sum
 	done
 	python3 $(LP_SRC)/tests/gen_cases.py > $(LP_SRC)/design.log 2>&1 || { tail -20 $(LP_SRC)/design.log; exit 1; }
 	python3 scripts/eco_design.py $(LP_SRC) >> $(LP_SRC)/design.log
+	python3 scripts/bench_cases.py $(LP_SRC) >> $(LP_SRC)/design.log
 
 # Synthesis of the copy, with the 1.0 script and constraints
 LP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))' 2>/dev/null)
@@ -195,7 +199,7 @@ lp-probes: lp-source
 	for seed in $(PROBE_SEEDS); do \
 	  { $(SIMULATE) $(SIMULATE_DEFINE)FOXGLOVE_BRP_PROBES $(LP_RTL) models/*.v \
 	      $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(LP_SRC)/tb/foxglove_brp_tb.sv --top foxglove_brp_tb \
-	      +test=readback +seed=$$seed > $(LP_PROBES)/readback_seed$$seed.log 2>&1; \
+	      +test=readback +seed=$$seed +cases=$(LP_SRC)/tests/cases > $(LP_PROBES)/readback_seed$$seed.log 2>&1; \
 	    echo $$? > $(LP_PROBES)/readback_seed$$seed.rc; } & \
 	done; wait
 	status=0; \

@@ -26,7 +26,7 @@ define lockstep_runs
 	test -s $(2)/plusargs.txt
 	status=0; \
 	while read -r plusargs; do \
-	  name=$$(echo "$$plusargs" | sed -E 's/\+test=//; s/ \+seed=/_seed/; s/[^A-Za-z0-9_]+/_/g'); \
+	  name=$$(echo "$$plusargs" | sed -E 's/ \+cases=[^ ]*//; s/\+test=//; s/ \+seed=/_seed/; s/[^A-Za-z0-9_]+/_/g'); \
 	  log=$(2)/runs/$$name.log; \
 	  rc=0; $(call simulate_tops,$(2)/check/files.f,$(LOCKSTEP_TOPS)) $$plusargs < /dev/null > $$log 2>&1 || rc=$$?; \
 	  if [ $$rc = 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^LOCKSTEP PASS' $$log; then \
