@@ -140,6 +140,6 @@ lp-proof-fault: $(LOCKSTEP_CANDIDATE_TARGET) eco2-source eco2-synth
 	  > $(LP_PROOF_FAULT_DIR)/synth/synth.log 2>&1 || { tail -20 $(LP_PROOF_FAULT_DIR)/synth/synth.log; exit 1; }
 	$(call hold_and_prove,$(LP_PROOF_FAULT_DIR)/src,$(LP_PROOF_FAULT_DIR)/synth/$(TOP).synth.v,$(LP_PROOF_FAULT_DIR)/synth/stages,$(LP_PROOF_FAULT_DIR)/bypassed)
 	if [ "$$(cat $(LP_PROOF_FAULT_DIR)/bypassed/status)" = 0 ]; then echo "lp-proof-fault: the seeded fault was proved equal"; exit 1; fi
-	grep -q 'Verdict: NOT-EQUIVALENT' $(LP_PROOF_FAULT_DIR)/bypassed/proof/verdict.txt \
-	  || { echo "lp-proof-fault: the proof failed without finding the difference"; exit 1; }
+	test "$$(cat $(LP_PROOF_FAULT_DIR)/bypassed/status)" = 1 \
+	  || { echo "lp-proof-fault: the proof ended without finding the difference"; exit 1; }
 	@echo "lp-proof-fault: pass, the seeded fault was found"

@@ -54,8 +54,8 @@ pass, and a gate enable moved one cycle late fails all 12. This is
 simulation only. The proof with the equivalence tool (``make lp-proof``,
 1.3 synthesis against the 1.2 RTL, gated clocks read as enables, the gates
 of the idle groups, memories and chain shift stages replaced by wires)
-ended INCONCLUSIVE, and nothing of 1.3 is proved equal to 1.2. A seeded
-fault (the host's noise gate without its reset) is found NOT-EQUIVALENT.
+ended undecided, and nothing of 1.3 is proved equal to 1.2. A seeded
+fault (the host's noise gate without its reset) is found unequal.
 Sign-off's own equivalence check proves the 1.3 layout equal to the 1.3
 RTL.
 

@@ -230,7 +230,11 @@ the 1.2 RTL beside 1.3 on the bench's inputs and compares, at every clock
 edge, the output ports, 970 registers, 18 arrays and the 12 memory
 contents, the 202 registers of the specification's idle groups only in
 cycles where their stage is valid: 12 of 12 runs pass. With one gate's
-enable a cycle late (``make lp-lockstep-fault``) all 12 fail. The proof with
+enable a cycle late (``make lp-lockstep-fault``) all 12 fail, and with the
+host's noise gate losing its reset term (the same target with
+``LOCKSTEP_FAULT_FILE=rtl/brp_host.sv`` and that enable as
+``LOCKSTEP_FAULT_FROM`` and ``LOCKSTEP_FAULT_TO``) all 12 fail at
+``u_host.noise``, X against 0 from 8 ns on. The proof with
 the equivalence tool, gated clocks read as enables, did not decide: see
 Equivalence with 1.2 in the release note. Everything behind the bypassed
 gates is only simulated.
@@ -238,8 +242,25 @@ gates is only simulated.
 What failed or stays open
 -------------------------
 
-- The proof of 1.3 against 1.2 (``make lp-proof``) ended INCONCLUSIVE, so
-  it is a miss, and 1.3's equality with 1.2 rests on the lockstep runs.
+- CI from a fresh clone of 37505c4 failed all 12 bench runs of 1.3 with
+  "case files missing under build/eco2/src/tests/cases": the 1.2 bench
+  reads its cases from the 1.2 copy unless a run names others, and CI
+  builds the 1.3 copy before the 1.2 one. In the working build the 1.2 copy
+  was there, so every earlier 1.3 run had read 1.2's cases, which are byte
+  for byte the same. Since ae9d252 each 1.3 run names the 1.3 copy's cases
+  (``+cases=build/lp/src/tests/cases``, ``scripts/bench_cases.py``). The
+  clean release run begun at 37505c4 was stopped for this and started again
+  at ae9d252.
+
+- The proof of 1.3 against 1.2 (``make lp-proof``) ended undecided, so
+  it is a miss, and 1.3's equality with 1.2 rests on the lockstep runs. In
+  the working build at ae9d252, with 162 gates bypassed and the flops
+  renamed to their 1.2 registers, it ran 11 min 47 s at 3 threads and
+  found no relation between the registers of the two designs, with 4,986
+  registers of 1.2 left unknown and the hint to name the reset. The same job by hand in a
+  scratch folder with the five resets named (mode reset, 8 cycles) used up
+  its search share after 2,407 s, again undecided. Unit-by-unit proofs
+  were not tried.
 - The gating report's costs are upper bounds, and its savings count the
   flops' clock floor alone, not the leaf nets that a closed gate also
   stops.

@@ -235,7 +235,7 @@ clean release run of all four configurations is below.
 | die area | 29,095 um2 | 29,094 um2 | 29,094 um2 |
 | abstract pins against 1.2 | equal | | equal |
 | bench runs in lockstep with 1.2 | all | | 12 of 12 |
-| proof against 1.2 (equivalence tool) | decided | | INCONCLUSIVE |
+| proof against 1.2 (equivalence tool) | decided | | undecided |
 | placed cells, cell area | none | 66,516, 11,398 um2 | 65,012, 11,314 um2 |
 | wire length | none | 251,402 um | 245,617 um |
 
@@ -246,7 +246,7 @@ clean release run of all four configurations is below.
 Open items and known weaknesses:
 
 - The proof of 1.3 against 1.2 with the equivalence tool (`make lp-proof`)
-  ended INCONCLUSIVE, so it fails, and 1.3's equality with 1.2 rests on
+  ended undecided, so it fails, and 1.3's equality with 1.2 rests on
   the lockstep simulation of the 12 bench runs (`make lp-lockstep`).
 - 1.3's memory power is the models' figure (the SRAMs carry no power data),
   so the whole-block figure is an estimate; the standard-cell goal does not
@@ -373,10 +373,12 @@ with its equivalence, floorplan check and early sign-off, and the 1.3
 lockstep with 1.2.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
-commit f383e69, with both ECOs' lock, design and bench and the 1.2
-coincidence probes at seeds 1 to 7 included, an empty HOME, a bare
-environment and an empty build folder, it passed in 515 s, against an aim
-of 20 minutes. The build folder is
+commit ae9d252, with the lock, design and bench of all four configurations,
+the 1.2 coincidence probes, the 1.0 and 1.3 flows through placement with
+their equivalence, floorplan checks and early sign-off, and the 1.3
+lockstep with 1.2, an empty HOME, a bare environment and an empty build
+folder, it passed in 598 s, beside a clean `make signoff` on the same
+machine, against an aim of 20 minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
