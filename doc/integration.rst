@@ -565,7 +565,7 @@ Its clock tree is new, so the balancing above changes. The chip should
 deliver ``core_clk`` to the block's pin earlier than to the MAC's
 registers by 1.3's mean latency:
 
-.. table:: Clock latency from the pin in release 1.3, func mode (working build at commit a746323)
+.. table:: Clock latency from the pin in release 1.3, func mode (working build at commit a746323; the clean release run of ae9d252 gave the same)
 
    =================== ============== ============ =============== ===============
    sinks               clock          sinks        SS (ps)         FF (ps)

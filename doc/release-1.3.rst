@@ -85,6 +85,16 @@ on the same layout (``runs/excerpts/signoff_lp_a746323.txt``). Setup is +41.7 ps
 core_clk insertion 224.2 ps and skew 24.0 ps by the own check (SS), clock
 slew at the registers 43.1 ps (TT), SLVT share 5.0%.
 
+Release 1.3 is commit ae9d252. From a fresh clone of it with an empty build
+folder, ``make signoff SIGNOFF_ARGS=--record`` (118.9 min) gave SIGNOFF PASS
+on 1.0, 1.1, 1.2 and 1.3 (27, 28, 28 and 27 passed) with every own check,
+the lockstep with 1.2, the view comparisons and the views passing, the
+final DEF files of 1.0 to 1.2 byte for byte as before, the 1.3 DEF that of
+the working build, and ``runs/signoff.csv`` unchanged.
+``signoff run signoff/foxglove_brp-lp.toml --release`` on that build gave
+SIGNOFF PASS, 28 passed with the record compared
+(``runs/excerpts/release_ae9d252.txt``).
+
 How to build
 ------------
 

@@ -215,8 +215,21 @@ standard-cell power (`power_mw` less `macro_power_mw`). The run record is
 `signoff run signoff/foxglove_brp-lp.toml --record` on the working build at
 commit a746323 gave **SIGNOFF PASS** (28 passed, 19.3 min at -j 8) and wrote the 1.3 rows of
 `runs/signoff.csv`; the own checks, the lockstep with 1.2 and the views
-passed on the same layout (`runs/excerpts/signoff_lp_a746323.txt`). The
-clean release run of all four configurations is below.
+passed on the same layout (`runs/excerpts/signoff_lp_a746323.txt`).
+
+Release 1.3 is commit ae9d252. From a fresh clone of it with an empty build
+folder, `make signoff SIGNOFF_ARGS=--record` (118.9 min, the 1.3 layout
+built beside the 1.0 to 1.2 chain) gave **SIGNOFF PASS** on 1.0, 1.1, 1.2
+and 1.3 (27, 28, 28 and 27 passed), with every own check, the probes, the
+lockstep with 1.2, the view comparisons and the views passing. The final
+DEF files of 1.0, 1.1 and 1.2 came out byte for byte those of the earlier
+releases, the 1.3 DEF that of the working build (MD5 1016e87e...), and
+`runs/signoff.csv` unchanged. `signoff run signoff/foxglove_brp-lp.toml
+--release` on that build gave **SIGNOFF PASS**, 28 passed with the record
+compared (18.5 min, `runs/excerpts/release_ae9d252.txt`). In a clone with
+no locked limits beside it, sign-off reports `lock` as not applicable; it
+passed in the working build's runs. Later commits change documents, the
+tools' notes and the proof's fault target only.
 
 | figure | limit | 1.2 | 1.3 |
 |---|---|---|---|
