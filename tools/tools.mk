@@ -51,3 +51,6 @@ simulate_tops = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS
 # Equivalence of a 1.3 netlist with the 1.2 RTL, clock gates as enables:
 # NETLIST WORK_DIR STAGES_DIR SOURCES..
 PROVE_LP_EQUIVALENCE = EQUIV_THREADS=$(EQUIV_THREADS) tools/lp_equivalence.sh
+
+# Equivalence of one 1.3 unit with the 1.2 unit: UNIT WORK_DIR CANDIDATE_RTL REFERENCE_RTL
+PROVE_LP_UNIT = EQUIV_THREADS=$(EQUIV_THREADS) tools/lp_unit_equivalence.sh
