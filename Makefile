@@ -138,8 +138,8 @@ early-synth: $(SYNTH_NETLIST)
 # Every step runs, so that one landing shows all that fails. The ECO's
 # bench runs on its patched source copy. The 1.3 flow runs beside the rest,
 # its lines marked "lp:", in a process group of its own, which an interrupt
-# stops as a whole. The lockstep of 1.3 with 1.2 needs both source copies,
-# so it runs once that flow has ended.
+# stops as a whole. The lockstep of 1.3 with 1.2 and the unit proofs need
+# both source copies, so they run once that flow has ended.
 ci:
 	status=0; \
 	set -m; $(MAKE) lp-ci > >(sed -u 's/^/lp: /') 2>&1 & lp_ci=$$!; set +m; \
@@ -150,7 +150,7 @@ ci:
 	$(MAKE) eco2-probes || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
 	wait $$lp_ci || status=1; \
-	$(MAKE) lp-lockstep || status=1; \
+	$(MAKE) lp-lockstep lp-proof-units || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts

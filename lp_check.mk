@@ -143,3 +143,32 @@ lp-proof-fault: $(LOCKSTEP_CANDIDATE_TARGET) eco2-source eco2-synth
 	test "$$(cat $(LP_PROOF_FAULT_DIR)/bypassed/status)" = 1 \
 	  || { echo "lp-proof-fault: the proof ended without finding the difference"; exit 1; }
 	@echo "lp-proof-fault: pass, the seeded fault was found"
+
+# Unit proofs
+# A unit whose gates all follow load conditions is proved alone, its 1.3
+# synthesis against the 1.2 RTL of the same unit. The other units gate
+# stages on their valids, gate memory clocks or change an internal port,
+# and are left to the lockstep and to the whole-block proof above.
+LP_PROOF_UNITS ?= brp_host
+LP_UNIT_FAULT_DIR ?= build/lp/proof_units_fault
+
+.PHONY: lp-proof-units lp-proof-units-fault
+lp-proof-units: lp-source eco2-source
+	status=0; \
+	for unit in $(LP_PROOF_UNITS); do \
+	  $(PROVE_LP_UNIT) $$unit $(LP_PROOF_DIR)/units/$$unit $(LP_SRC)/rtl $(ECO2_SRC)/rtl || status=1; \
+	done; \
+	test $$status = 0
+	@echo "lp-proof-units: pass, $(LP_PROOF_UNITS) of 1.3 proved equal to 1.2 with clock gates read as enables"
+
+# The host's noise gate without its reset term must be found unequal.
+lp-proof-units-fault: lp-source eco2-source
+	rm -rf $(LP_UNIT_FAULT_DIR)
+	mkdir -p $(LP_UNIT_FAULT_DIR)
+	cp -r $(LP_SRC)/rtl $(LP_UNIT_FAULT_DIR)/rtl
+	python3 lp/lockstep/replace_once.py $(LP_UNIT_FAULT_DIR)/$(LP_PROOF_FAULT_FILE) \
+	  '$(LP_PROOF_FAULT_FROM)' '$(LP_PROOF_FAULT_TO)'
+	status=0; \
+	$(PROVE_LP_UNIT) brp_host $(LP_UNIT_FAULT_DIR)/proof $(LP_UNIT_FAULT_DIR)/rtl $(ECO2_SRC)/rtl || status=$$?; \
+	test $$status = 1 || { echo "lp-proof-units-fault: the seeded fault was not found unequal (exit $$status)"; exit 1; }
+	@echo "lp-proof-units-fault: pass, the seeded fault was found"

@@ -54,8 +54,13 @@ pass, and a gate enable moved one cycle late fails all 12. This is
 simulation only. The proof with the equivalence tool (``make lp-proof``,
 1.3 synthesis against the 1.2 RTL, gated clocks read as enables, the gates
 of the idle groups, memories and chain shift stages replaced by wires)
-ended undecided, and nothing of 1.3 is proved equal to 1.2. A seeded
-fault (the host's noise gate without its reset) is found unequal.
+ended undecided. A seeded fault (the host's noise gate without its reset)
+is found unequal. Proved unit by unit (``make lp-proof-units``), the host,
+whose gates all follow load conditions, equals 1.2's host with the gates
+read as enables, and the same fault is found there too. The ranking, whose
+stages are gated on their valids, stayed undecided that way, and the other
+units gate memory clocks or change an internal port, so they rest on the
+lockstep alone.
 Sign-off's own equivalence check proves the 1.3 layout equal to the 1.3
 RTL.
 
@@ -110,13 +115,14 @@ and views of 1.3 too. 1.3 alone:
    make lp-view-compare    # abstract and model pins against 1.2's
    make lp-signoff         # sign-off, own checks, views, comparisons
    make lp-proof           # equivalence tool, 1.3 against 1.2 (undecided)
+   make lp-proof-units     # the host unit against 1.2's (proved)
    make lp-doc-images      # pictures of the layout and its clock gates
 
 Open items
 ----------
 
-- The proof against 1.2 is undecided, so the equality rests on the
-  lockstep runs.
+- The proof against 1.2 is undecided for the whole block, so the
+  equality rests on the lockstep runs; only the host unit is proved.
 - Memory power is the models' figure: the SRAMs carry no power data, and
   their real idle clock power is not known.
 - The lane clocks' skew grew from 2.9 to 12.6 ps (SS), within 80 ps.

@@ -235,9 +235,12 @@ host's noise gate losing its reset term (the same target with
 ``LOCKSTEP_FAULT_FILE=rtl/brp_host.sv`` and that enable as
 ``LOCKSTEP_FAULT_FROM`` and ``LOCKSTEP_FAULT_TO``) all 12 fail at
 ``u_host.noise``, X against 0 from 8 ns on. The proof with
-the equivalence tool, gated clocks read as enables, did not decide: see
-Equivalence with 1.2 in the release note. Everything behind the bypassed
-gates is only simulated.
+the equivalence tool, gated clocks read as enables, did not decide for the
+whole block. Unit by unit (``make lp-proof-units``, after the release run),
+the host's 1.3 synthesis equals the 1.2 host in about 6 s, and with its
+noise gate's reset term removed it is found unequal in 4 s; the ranking
+stayed undecided after 33 s and the window controller's changed ``strobe``
+port stops the comparison. Everything else is only simulated.
 
 What failed or stays open
 -------------------------
@@ -259,8 +262,8 @@ What failed or stays open
   found no relation between the registers of the two designs, with 4,986
   registers of 1.2 left unknown and the hint to name the reset. The same job by hand in a
   scratch folder with the five resets named (mode reset, 8 cycles) used up
-  its search share after 2,407 s, again undecided. Unit-by-unit proofs
-  were not tried.
+  its search share after 2,407 s, again undecided. Only the host is
+  proved, unit by unit.
 - The gating report's costs are upper bounds, and its savings count the
   flops' clock floor alone, not the leaf nets that a closed gate also
   stops.

@@ -248,7 +248,7 @@ tools' notes and the proof's fault target only.
 | die area | 29,095 um2 | 29,094 um2 | 29,094 um2 |
 | abstract pins against 1.2 | equal | | equal |
 | bench runs in lockstep with 1.2 | all | | 12 of 12 |
-| proof against 1.2 (equivalence tool) | decided | | undecided |
+| proof against 1.2 (equivalence tool) | decided | | host unit proved, block undecided |
 | placed cells, cell area | none | 66,516, 11,398 um2 | 65,012, 11,314 um2 |
 | wire length | none | 251,402 um | 245,617 um |
 
@@ -260,7 +260,11 @@ Open items and known weaknesses:
 
 - The proof of 1.3 against 1.2 with the equivalence tool (`make lp-proof`)
   ended undecided, so it fails, and 1.3's equality with 1.2 rests on
-  the lockstep simulation of the 12 bench runs (`make lp-lockstep`).
+  the lockstep simulation of the 12 bench runs (`make lp-lockstep`). Only
+  the host unit, whose gates all follow load conditions, is proved equal
+  to 1.2's with the gates read as enables (`make lp-proof-units`, in CI
+  since 29c9598, after the release run; a seeded fault is found unequal by
+  `make lp-proof-units-fault`).
 - 1.3's memory power is the models' figure (the SRAMs carry no power data),
   so the whole-block figure is an estimate; the standard-cell goal does not
   rest on it.
@@ -375,6 +379,7 @@ For release 1.3 (the source copy needs nothing of the other layouts):
     make lp-power-compare   # power by kind, unit and tree cell against 1.2
     make lp-lockstep-fault  # the lockstep seen to fail on a late gate enable
     make lp-proof           # equivalence tool against 1.2 (undecided)
+    make lp-proof-units     # the host unit against 1.2's (proved)
     make lp-doc-images      # pictures of the layout and its clock gates
     make power-report       # gating report of the 1.2 workload
 
