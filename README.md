@@ -263,7 +263,7 @@ Open items and known weaknesses:
   the lockstep simulation of the 12 bench runs (`make lp-lockstep`). Only
   the host unit, whose gates all follow load conditions, is proved equal
   to 1.2's with the gates read as enables (`make lp-proof-units`, in CI
-  since 29c9598, after the release run; a seeded fault is found unequal by
+  since 84b53c9, after the release run; a seeded fault is found unequal by
   `make lp-proof-units-fault`).
 - 1.3's memory power is the models' figure (the SRAMs carry no power data),
   so the whole-block figure is an estimate; the standard-cell goal does not
