@@ -396,8 +396,9 @@ the 1.2 coincidence probes, the 1.0 and 1.3 flows through placement with
 their equivalence, floorplan checks and early sign-off, and the 1.3
 lockstep with 1.2, an empty HOME, a bare environment and an empty build
 folder, it passed in 598 s, beside a clean `make signoff` on the same
-machine, and from a fresh clone of 9079f7e, alone, in 486 s, against an aim
-of 20 minutes. The build folder is
+machine, from a fresh clone of 9079f7e, alone, in 486 s, and from one of
+d7aabcd, with the unit proof added, in 553 s, against an aim of 20
+minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
 the final DEF byte for byte as the working build had made them.
