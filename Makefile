@@ -168,6 +168,7 @@ include eco2.mk
 include lp.mk
 include lp_check.mk
 include power.mk
+include hs.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
 # ECO2_SIGNOFF_ARGS to one ECO's alone. --record renews runs/signoff.csv, and --release runs the release

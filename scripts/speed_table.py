@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Failing setup end points of a timing report, by unit and by kind.
+
+    speed_table.py FUNC_REPORT [SHIFT_REPORT]
+
+Each report is written by speed_paths.tcl. The kind of an end point follows
+from its worst path: a port at either end, a memory output at the start, a
+clock gate's enable at the end, a start clock other than the end clock, a
+synchronized reset at the start, or else register-to-register logic
+(arithmetic depth). The shift report adds the scan row. Fails on a line that
+it can't read, or when a report has no kind lines.
+"""
+
+import re
+import sys
+from collections import defaultdict
+
+KINDS = ["arithmetic depth", "memory output", "clock-gate enable", "port", "crossing",
+         "synchronized reset", "scan"]
+
+
+def read(path):
+    paths, kinds = [], {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "kind" and len(words) == 5:
+                kinds[words[1]] = (float(words[2]), words[3], words[4])
+                continue
+            if len(words) < 8:
+                sys.exit(f"speed_table: {path}:{number}: can't read: {line.strip()}")
+            try:
+                slack, cells, data, wire = float(words[0]), int(words[5]), float(words[6]), float(words[7])
+            except ValueError:
+                sys.exit(f"speed_table: {path}:{number}: can't read: {line.strip()}")
+            paths.append(dict(slack=slack, start=words[1], end=words[2], start_clock=words[3],
+                              end_clock=words[4], cells=cells, data=data, wire=wire))
+    if not kinds:
+        sys.exit(f"speed_table: {path} has no kind lines")
+    return paths, kinds
+
+
+def is_register_pin(pin):
+    return re.search(r"/(Q|QN)$", pin) is not None
+
+
+def kind_of(path):
+    start, end = path["start"], path["end"]
+    if "/" not in start or "/" not in end:
+        return "port"
+    if not is_register_pin(start):
+        return "memory output"
+    if end.endswith("/ENA"):
+        return "clock-gate enable"
+    if path["start_clock"] != path["end_clock"]:
+        return "crossing"
+    if "reset_sync" in start.split("/")[0]:
+        return "synchronized reset"
+    return "arithmetic depth"
+
+
+def unit_of(pin):
+    name = pin.split("/")[0]
+    top = name.split(".")[0]
+    return re.sub(r"\$.*", "", top) if "/" in pin else "ports"
+
+
+def row(label, group):
+    worst = min(group, key=lambda path: path["slack"])
+    share = 100.0 * worst["wire"] / worst["data"] if worst["data"] > 0 else 0.0
+    deepest = max(path["cells"] for path in group)
+    return (f"{label:<34} {len(group):>6} {worst['slack']:>8.1f} {worst['cells']:>6} {deepest:>6} "
+            f"{worst['data']:>7.1f} {share:>6.1f}")
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit(__doc__)
+    paths, kinds = read(sys.argv[1])
+    failing = [path for path in paths if path["slack"] < 0]
+    header = f"{'':<34} {'ends':>6} {'worst':>8} {'cells':>6} {'most':>6} {'data':>7} {'wire%':>6}"
+    print("Failing setup end points: count, worst slack (ps), cells on the worst path and the most on any,")
+    print("data delay of the worst path (ps), and its share in wire")
+    print()
+    print("By kind")
+    print(header)
+    by_kind = defaultdict(list)
+    for path in failing:
+        by_kind[kind_of(path)].append(path)
+    for kind in KINDS:
+        if by_kind[kind]:
+            print(row(kind, by_kind[kind]))
+        else:
+            print(f"{kind:<34} {0:>6}")
+    print()
+    print("By unit of the end point, and kind")
+    print(header)
+    by_unit = defaultdict(list)
+    for path in failing:
+        by_unit[(unit_of(path["end"]), kind_of(path))].append(path)
+    for (unit, kind), group in sorted(by_unit.items(), key=lambda item: min(p["slack"] for p in item[1])):
+        print(row(f"{unit} ({kind})", group))
+    print()
+    print("Worst path of each kind, failing or not (ps)")
+    for name, (slack, start, end) in kinds.items():
+        print(f"  {name:<24} {slack:>8.1f}  {start} -> {end}")
+    if len(sys.argv) == 3:
+        _, shift_kinds = read(sys.argv[2])
+        worst = min(shift_kinds.values())
+        print(f"  {'scan (shift mode)':<24} {worst[0]:>8.1f}  {worst[1]} -> {worst[2]}")
+
+
+if __name__ == "__main__":
+    main()
