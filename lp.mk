@@ -78,10 +78,10 @@ $(LP_MERGED_CONFIG): flow/config.mk $(LP_CONFIG)
 	mv $@.new $@
 
 # Layout stages
-# The 1.0 list, with the clock tree stage of 1.3 and the spare cells between
-# placement and the clock tree
+# The 1.0 list, with the spare cells between placement and the clock tree,
+# whose stage starts from them (CTS_START in flow/lp.mk)
 LP_PNR := $(LP_DIR)/pnr
-LP_STAGES := $(patsubst cts:%,lp_cts:%,$(patsubst place:8_place,place:8_place lp_spares:8_spares,$(LAYOUT_STAGES)))
+LP_STAGES := $(patsubst place:8_place,place:8_place lp_spares:8_spares,$(LAYOUT_STAGES))
 LP_ENV = RESULTS_DIR=$(LP_PNR) SYNTH_NETLIST=$(LP_SYNTH) $(LP_SETTINGS)
 
 define lp_stage

@@ -1,7 +1,12 @@
 # Clock trees and timing repair at the slow and fast corners
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 8_place {slow fast}
+# A layout with spare cells starts from their stage (CTS_START)
+set start_stage 8_place
+if {[info exists ::env(CTS_START)]} {
+  set start_stage $::env(CTS_START)
+}
+load_stage $start_stage {slow fast}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

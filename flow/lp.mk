@@ -7,6 +7,9 @@ export SPARE_REACH = 25
 export SPARE_HOST_GROUPS = 5
 export SPARE_HOST_REGISTERS = u_host.*_count* u_host.parse_state*
 
+# Clock tree stage, on the database with the spare cells
+export CTS_START = 8_spares
+
 # Clock tree for power
 # LVT buffers at a 70 ps slew target (SS) reach about 250 ps of insertion,
 # within 350 ps, and keep the register clock pins near 57 ps at TT against
