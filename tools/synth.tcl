@@ -58,9 +58,22 @@ set_design_rules -same_polarity
 
 # Design and constraints
 read_rtl -top foxglove_brp {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The functional constraints, or a grade's own (SYNTH_SDC). These source the
+# shared files in constraints/ and sign-off's helper, so both folders are
+# opened to them.
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "constraints/func.sdc"} {
+  read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
+  read_sdc -read_dir constraints $::env(SYNTH_SDC)
+} else {
+  read_sdc -read_dir /opt/signoff constraints/func.sdc
+}
 
-synthesize -stages $out/stages
+# A grade that misses its clock may ask for more effort (SYNTH_EFFORT)
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 
 # Reports
 file mkdir $out/reports
