@@ -12,23 +12,26 @@ Where the time goes at 800 ps
 the slow corner under the grade's functional constraints
 (``constraints/hs/func.sdc``, which differ from the 1.0 ones in the period
 alone), with ``scripts/speed_paths.tcl``, and sorts the failing setup end
-points with ``scripts/speed_table.py``. The figures below come from that
-target at commit 9df9ebe plus the two scripts (the layout of release 1.3).
-The worst setup slack is -177.6 ps and the total -82.7 ns, over 1,344 end
-points.
+points with ``scripts/speed_table.py``, which also writes the tables below.
+The scan enable is left free there, as in the flow. The worst setup slack is
+-174.7 ps and the total -82.2 ns, over 1,342 end points. Sign-off's own
+slack check on the same layout and constraints
+(``signoff run --only slack`` on a configuration naming them) read
+-158.3 ps, on a window memory path into ``u_chain0.u_shift``, so the
+script reads about 16 ps worse than sign-off here.
 
 .. table:: Failing end points of the 1.3 layout at 800 ps, by kind (SS)
 
    ================== ==== ======== =========== ========== ======= ======
    kind               ends worst ps cells worst cells most data ps wire %
    ================== ==== ======== =========== ========== ======= ======
-   arithmetic depth   1011   -177.6          19         33   840.2    0.4
+   arithmetic depth   1009   -174.7          21         33   795.2    0.5
    memory output       323   -164.2          14         16   642.8    0.8
    clock-gate enable     0    +13.3
    port                  1    -30.4           2          2   106.5    0.8
    crossing              0   +467.6
    synchronized reset    9    -19.3          11         12   601.0    1.0
-   scan (shift mode)     0   +467.6
+   scan                  0   +467.6
    ================== ==== ======== =========== ========== ======= ======
 
 The cells of a path count the launching register. Wire is the share of the
@@ -42,18 +45,18 @@ path's slack.
    ============= ================== ==== ======== =========== ========== =======
    unit          kind               ends worst ps cells worst cells most data ps
    ============= ================== ==== ======== =========== ========== =======
-   u_chain3      arithmetic depth    129   -177.6          19         30   840.2
    u_ranking     arithmetic depth    298   -174.7          21         33   795.2
+   u_chain3      arithmetic depth    129   -167.2          19         30   829.9
    u_chain0      memory output       105   -164.2          14         14   642.8
    u_chain1      memory output        85   -163.3          12         14   650.7
    u_chain3      memory output        57   -160.9          15         15   643.4
-   u_chain1      arithmetic depth    180   -154.0          26         30   785.0
-   u_chain0      arithmetic depth    181   -149.7          22         29   801.1
+   u_chain1      arithmetic depth    180   -153.6          26         30   784.7
    u_chain2      memory output        76   -148.6          16         16   633.0
-   u_chain2      arithmetic depth    189   -141.8          29         30   794.1
+   u_chain2      arithmetic depth    188   -141.6          29         30   793.9
+   u_chain0      arithmetic depth    180   -140.1          22         29   783.2
    u_host        arithmetic depth     26   -119.5          18         18   736.0
    u_window_ctrl arithmetic depth      8    -39.5          12         14   663.0
-   (ports)       port                  1    -30.4           2          2   106.5
+   ports         port                  1    -30.4           2          2   106.5
    u_lane2       synchronized reset    2    -19.3          11         11   601.0
    u_lane0       synchronized reset    5    -18.9          12         12   601.1
    u_deskew      synchronized reset    2    -12.6          12         12   604.2
@@ -80,3 +83,22 @@ The worst paths of each kind:
   buffer gates), the Gray and reset crossings keep 468 ps against their
   700 ps bound, and shift mode at 100 MHz has 7.4 ns or more on every
   register path.
+
+The 1.3 RTL synthesized for 800 ps
+----------------------------------
+
+Most of that miss is the 1.3 netlist, whose cells were chosen for 1 GHz. A
+trial synthesized the unchanged 1.3 RTL against the grade's constraints
+(the synthesis script with ``SYNTH_SDC=constraints/hs/func.sdc``) and laid
+it out with the 1.3 stages and settings, outside make, in a scratch folder.
+Synthesis gave 57,581 cells (1.3: 56,338) with 7.4% SLVT, and estimated the
+clock missed by 44 ps. Placement read -44.3 ps before the tree stage's
+repair, and the routed layout passed sign-off's slack check at 800 ps with
++26.9 ps setup and +5.5 ps hold. The RTL changes below therefore buy margin
+on the deepest paths rather than the grade itself.
+
+The same trial, timed by ``scripts/speed_paths.tcl`` with the scan enable
+held at 0 by case analysis, read -37 ps on ``u_chain2.u_square`` into
+``u_power``: the full adders' majority cells took 37.6 ps each instead of
+28.1. With the enable free, as the flow and sign-off have it, the same
+path read +29.2 ps. The script has left the enable free since.

@@ -52,6 +52,10 @@ foreach macro $macros {
 }
 read_def $::env(DEF)
 set ::clock_tree_built 1
+# The scan enable stays free, with a false path from it, as in the flow. Held
+# at 0 by case analysis, the timer here took the cells' conditional arcs and
+# read paths up to 66 ps later than sign-off did.
+set ::scan_en_free 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 

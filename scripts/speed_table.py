@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Failing setup end points of a timing report, by unit and by kind.
 
-    speed_table.py FUNC_REPORT [SHIFT_REPORT]
+    speed_table.py [--rst] FUNC_REPORT [SHIFT_REPORT]
 
 Each report is written by speed_paths.tcl. The kind of an end point follows
 from its worst path: a port at either end, a memory output at the start, a
 clock gate's enable at the end, a start clock other than the end clock, a
 synchronized reset at the start, or else register-to-register logic
-(arithmetic depth). The shift report adds the scan row. Fails on a line that
-it can't read, or when a report has no kind lines.
+(arithmetic depth). The shift report adds the scan row. --rst writes the two
+tables as reStructuredText for the run record. Fails on a line that it
+can't read, or when a report has no kind lines.
 """
 
 import re
@@ -75,11 +76,61 @@ def row(label, group):
             f"{worst['data']:>7.1f} {share:>6.1f}")
 
 
+def rst_table(title, headers, rows, text_columns):
+    widths = [max(len(str(row[i])) for row in [headers] + rows) for i in range(len(headers))]
+    rule = "   " + " ".join("=" * width for width in widths)
+
+    def line(row):
+        cells = [str(cell).ljust(width) if i in text_columns else str(cell).rjust(width)
+                 for i, (cell, width) in enumerate(zip(row, widths))]
+        return ("   " + " ".join(cells)).rstrip()
+
+    return "\n".join([f".. table:: {title}", "", rule, line(headers), rule] + [line(row) for row in rows] + [rule, ""])
+
+
+def rst(failing, kinds, shift_kinds):
+    by_kind = defaultdict(list)
+    by_unit = defaultdict(list)
+    for path in failing:
+        by_kind[kind_of(path)].append(path)
+        by_unit[(unit_of(path["end"]), kind_of(path))].append(path)
+    worst_of = {"clock-gate enable": kinds["clock_gate_enable"][0],
+                "crossing": min(kinds["crossing_lane_to_core"][0], kinds["crossing_core_to_lane"][0]),
+                "scan": min(value[0] for value in shift_kinds.values()) if shift_kinds else None}
+    rows = []
+    for kind in KINDS:
+        group = by_kind[kind]
+        if group:
+            worst = min(group, key=lambda path: path["slack"])
+            share = 100.0 * worst["wire"] / worst["data"] if worst["data"] > 0 else 0.0
+            rows.append([kind, len(group), f"{worst['slack']:.1f}", worst["cells"],
+                         max(path["cells"] for path in group), f"{worst['data']:.1f}", f"{share:.1f}"])
+        elif worst_of.get(kind) is not None:
+            rows.append([kind, 0, f"{worst_of[kind]:+.1f}", "", "", "", ""])
+        else:
+            rows.append([kind, 0, "", "", "", "", ""])
+    print(rst_table("Failing end points by kind (SS)",
+                    ["kind", "ends", "worst ps", "cells worst", "cells most", "data ps", "wire %"], rows, {0}))
+    rows = []
+    for (unit, kind), group in sorted(by_unit.items(), key=lambda item: min(p["slack"] for p in item[1])):
+        worst = min(group, key=lambda path: path["slack"])
+        rows.append([unit, kind, len(group), f"{worst['slack']:.1f}", worst["cells"],
+                     max(path["cells"] for path in group), f"{worst['data']:.1f}"])
+    print(rst_table("Failing end points by unit of the end point (SS)",
+                    ["unit", "kind", "ends", "worst ps", "cells worst", "cells most", "data ps"], rows, {0, 1}))
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
+    arguments = sys.argv[1:]
+    as_rst = "--rst" in arguments
+    arguments = [argument for argument in arguments if argument != "--rst"]
+    if len(arguments) not in (1, 2):
         sys.exit(__doc__)
-    paths, kinds = read(sys.argv[1])
+    paths, kinds = read(arguments[0])
     failing = [path for path in paths if path["slack"] < 0]
+    if as_rst:
+        rst(failing, kinds, read(arguments[1])[1] if len(arguments) == 2 else None)
+        return
     header = f"{'':<34} {'ends':>6} {'worst':>8} {'cells':>6} {'most':>6} {'data':>7} {'wire%':>6}"
     print("Failing setup end points: count, worst slack (ps), cells on the worst path and the most on any,")
     print("data delay of the worst path (ps), and its share in wire")
@@ -106,8 +157,8 @@ def main():
     print("Worst path of each kind, failing or not (ps)")
     for name, (slack, start, end) in kinds.items():
         print(f"  {name:<24} {slack:>8.1f}  {start} -> {end}")
-    if len(sys.argv) == 3:
-        _, shift_kinds = read(sys.argv[2])
+    if len(arguments) == 2:
+        _, shift_kinds = read(arguments[1])
         worst = min(shift_kinds.values())
         print(f"  {'scan (shift mode)':<24} {worst[0]:>8.1f}  {worst[1]} -> {worst[2]}")
 
