@@ -22,6 +22,9 @@ CHECK_PLACED ?= build/pnr/8_place.def
 CHECK_RTL ?= $(RTL)
 CHECK_TB_DIR ?= tb
 
+# Functional constraints; a speed grade names its own
+FUNC_SDC ?= constraints/func.sdc
+
 # One timing stamp for each layout, so that 1.0 and the ECO do not retime
 # each other's sessions
 CHECK_STAMP ?= timing_checks
@@ -64,7 +67,8 @@ eco-own-checks: eco-source
 # constraints or the tool change, so that the clock and Gray checks share
 # one set.
 TIMING_SPEF := $(if $(filter extracted,$(CHECK_PARASITICS)),$(CHECK_SPEF))
-STAMP_FILES_$(CHECK_STAMP) = $(CHECK_DEF) $(TIMING_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS)
+STAMP_FILES_$(CHECK_STAMP) = $(CHECK_DEF) $(TIMING_SPEF) scripts/timing_targets.tcl $(CONSTRAINTS) \
+  $(filter-out $(CONSTRAINTS),$(FUNC_SDC))
 STAMP_TEXT_$(CHECK_STAMP) = $(CHECK_DEF) $(CHECK_PARASITICS) $(TIMING_SPEF) $(LAYOUT_VERSION)
 
 timing-reports: $(TIMING_REPORTS)/sessions.done
@@ -91,7 +95,7 @@ $(TIMING_REPORTS)/sessions.done: $(STAMPS)/$(CHECK_STAMP).sum
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    DEF=$(CHECK_DEF) SPEF=$(TIMING_SPEF) PARASITICS=$(CHECK_PARASITICS) MODE=$$mode CORNER=$$corner REPORT_DIR=$(@D) \
-	      $(TIME_SESSION) scripts/timing_targets.tcl > $(@D)/$${mode}_$$corner.log 2>&1 \
+	      FUNC_SDC=$(FUNC_SDC) $(TIME_SESSION) scripts/timing_targets.tcl > $(@D)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(@D)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done

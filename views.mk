@@ -26,7 +26,7 @@ SDC_TOLERANCE_PS := 3
 MODEL_TOLERANCE_PS := 10
 
 TIMER = sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
-TIMER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEW_DIR)
+TIMER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC)
 
 # Run one step into its log, and fail on its exit code or on an error in it.
 # A warning of the timer about a constraint file counts as an error.
@@ -49,7 +49,8 @@ eco-views:
 
 VIEW_INPUTS := $(addprefix $(VIEW_SOURCE)/final.,odb def spef) $(VIEW_GDS) $(VIEW_SPARES)
 STAMP_FILES_$(VIEW_STAMP) = flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/views_check_layout.tcl \
-  flow/views_check_timing.tcl scripts/model_interface.tcl views.mk $(LAYOUT_COMMON) $(VIEW_INPUTS)
+  flow/views_check_timing.tcl scripts/model_interface.tcl views.mk $(LAYOUT_COMMON) $(VIEW_INPUTS) \
+  $(filter-out $(CONSTRAINTS),$(FUNC_SDC))
 STAMP_TEXT_$(VIEW_STAMP) = $(LAYOUT_VERSION)
 $(STAMPS)/$(VIEW_STAMP).sum: $(filter-out %.odb,$(VIEW_INPUTS))
 
@@ -92,7 +93,7 @@ $(VIEW_DIR)/timing_checked.done: $(VIEW_SDCS)
 	for mode in $(VIEW_MODES); do \
 	  for corner in slow fast; do \
 	    $(call view_step,project_$${mode}_$$corner,$(TIMER_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	      CHECK_SDC=constraints/$$mode.sdc FIGURES_FILE=$(VIEW_LOGS)/project_$${mode}_$$corner.figures \
+	      CHECK_SDC=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo constraints/$$mode.sdc) FIGURES_FILE=$(VIEW_LOGS)/project_$${mode}_$$corner.figures \
 	      $(TIMER) flow/views_check_timing.tcl); \
 	    $(call view_step,check_$${mode}_$$corner,$(TIMER_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	      CHECK_SDC=$(VIEW_DIR)/$(TOP).$$mode.sdc COMPARE_FIGURES=$(VIEW_LOGS)/project_$${mode}_$$corner.figures \

@@ -4,6 +4,9 @@ set mode $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
 set design foxglove_brp
 set source_sdc constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)]} {
+  set source_sdc $::env(FUNC_SDC)
+}
 
 # Libraries of the slow and fast corners
 # The port budgets count from the register nearest the mean clock arrival at

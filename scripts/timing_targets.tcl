@@ -13,6 +13,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set def_file $::env(DEF)
 set sdc_file constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)]} {
+  set sdc_file $::env(FUNC_SDC)
+}
 foreach file [list $def_file $sdc_file] {
   if {![file exists $file]} {
     puts "timing_targets: $file not found"

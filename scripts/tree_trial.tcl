@@ -29,7 +29,7 @@ foreach macro $macros {
 
 # Design
 read_db $::env(DB)
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
