@@ -19,7 +19,7 @@ HS_SIGNOFF_ARGS ?=
 
 .PHONY: hs-source hs-synth hs-floorplan hs-place hs-spares hs-cts hs-route hs-final hs-extract hs-gds hs-images \
   hs-layout hs-equivalence hs-early hs-check-targets hs-own-checks hs-views hs-view-compare hs-power-compare \
-  hs-signoff hs-ci hs-measure hs-doc-images
+  hs-signoff hs-ci hs-measure hs-doc-images hs-port-registers
 
 # Source copy
 # The bench stays 1.2's. The speed patch changes the RTL, design.json, the
@@ -237,3 +237,15 @@ hs-measure: $(HS_MEASURE_DEF) $(HS_MEASURE_SPEF)
 	python3 scripts/speed_table.py $(HS_MEASURE)/func.txt $(HS_MEASURE)/shift.txt > $(HS_MEASURE)/table.txt
 	python3 scripts/speed_table.py --rst $(HS_MEASURE)/func.txt $(HS_MEASURE)/shift.txt > $(HS_MEASURE)/table.rst
 	cat $(HS_MEASURE)/table.txt
+
+# East port registers of the final layout: place, distance from the pin and
+# slack of each port's worst path
+hs-port-registers: $(HS_PNR)/final.def $(HS_PNR)/final.spef
+	@mkdir -p $(HS_MEASURE)
+	DEF=$(HS_PNR)/final.def SPEF=$(HS_PNR)/final.spef SDC=$(HS_SDC) CORNER=slow REPORT=$(HS_MEASURE)/port_registers.txt \
+	  $(TIME_SESSION) scripts/port_registers.tcl > $(HS_MEASURE)/port_registers.log 2>&1 \
+	  || { tail -20 $(HS_MEASURE)/port_registers.log; exit 1; }
+	awk '!/^#/ && $$3 != "none" { count[$$2]++; sum[$$2] += $$6; if ($$6 > far[$$2]) far[$$2] = $$6; \
+	  if (!($$2 in worst) || $$7 < worst[$$2]) worst[$$2] = $$7 } \
+	  END { for (side in count) printf "%s: %d ports, register %.1f um from the pin on average, %.1f at most, worst slack %.1f ps\n", \
+	  side, count[side], sum[side] / count[side], far[side], worst[side] }' $(HS_MEASURE)/port_registers.txt
