@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMPS := build/stamps
 
-.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff eco2-signoff lp-signoff clean FORCE
+.PHONY: all synth floorplan place cts route final extract gds images doc-image equivalence equivalence-synth early early-synth ci signoff base-signoff eco-signoff eco2-signoff lp-signoff hs-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -136,21 +136,25 @@ early-synth: $(SYNTH_NETLIST)
 
 # Continuous integration
 # Every step runs, so that one landing shows all that fails. The ECO's
-# bench runs on its patched source copy. The 1.3 flow runs beside the rest,
-# its lines marked "lp:", in a process group of its own, which an interrupt
-# stops as a whole. The lockstep of 1.3 with 1.2 and the unit proofs need
-# both source copies, so they run once that flow has ended.
+# bench runs on its patched source copy. The 1.3 and 1.4 flows run beside
+# the rest, their lines marked "lp:" and "hs:", each in a process group of
+# its own, which an interrupt stops as a whole. The lockstep of 1.3 with 1.2,
+# the unit proofs and the comparison of 1.4 with its reference need the
+# source copies, so they run once those flows have ended.
 ci:
 	status=0; \
-	set -m; $(MAKE) lp-ci > >(sed -u 's/^/lp: /') 2>&1 & lp_ci=$$!; set +m; \
-	trap 'kill -- -$$lp_ci 2>/dev/null; exit 130' INT TERM; \
+	set -m; $(MAKE) lp-ci > >(sed -u 's/^/lp: /') 2>&1 & lp_ci=$$!; \
+	$(MAKE) hs-ci > >(sed -u 's/^/hs: /') 2>&1 & hs_ci=$$!; set +m; \
+	trap 'kill -- -$$lp_ci -$$hs_ci 2>/dev/null; exit 130' INT TERM; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
 	$(MAKE) eco-source && signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco2-source && signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco2-probes || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
 	wait $$lp_ci || status=1; \
+	wait $$hs_ci || status=1; \
 	$(MAKE) lp-lockstep lp-proof-units || status=1; \
+	$(MAKE) -k hs-compare hs-aims-table-check || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts
@@ -159,7 +163,8 @@ ci:
 # run after the command, also when it fails. The 1.3 layout is built beside
 # that chain and signed off after it, because two whole sign-off runs at once
 # may not fit in memory, and --record rewrites one file for every
-# configuration.
+# configuration. The 1.4 layout is built beside the chain too, and signed
+# off last.
 include checks.mk
 include views.mk
 include eco.mk
@@ -169,6 +174,7 @@ include lp.mk
 include lp_check.mk
 include power.mk
 include hs.mk
+include hs_check.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
 # ECO2_SIGNOFF_ARGS to one ECO's alone. --record renews runs/signoff.csv, and --release runs the release
@@ -182,8 +188,9 @@ ECO2_SIGNOFF_CONFIG := signoff/$(TOP)-$(ECO2).toml
 
 signoff:
 	status=0; \
-	set -m; $(MAKE) lp-layout > >(sed -u 's/^/lp: /') 2>&1 & lp_layout=$$!; set +m; \
-	trap 'kill -- -$$lp_layout 2>/dev/null; exit 130' INT TERM; \
+	set -m; $(MAKE) lp-layout > >(sed -u 's/^/lp: /') 2>&1 & lp_layout=$$!; \
+	$(MAKE) hs-layout > >(sed -u 's/^/hs: /') 2>&1 & hs_layout=$$!; set +m; \
+	trap 'kill -- -$$lp_layout -$$hs_layout 2>/dev/null; exit 130' INT TERM; \
 	$(MAKE) base-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
@@ -191,6 +198,11 @@ signoff:
 	  $(MAKE) lp-signoff || status=1; \
 	else \
 	  echo "signoff: the 1.3 layout failed, so its sign-off did not run"; status=1; \
+	fi; \
+	if wait $$hs_layout; then \
+	  $(MAKE) hs-signoff || status=1; \
+	else \
+	  echo "signoff: the 1.4 layout failed, so its sign-off did not run"; status=1; \
 	fi; \
 	exit $$status
 
@@ -216,6 +228,6 @@ eco2-signoff: $(ECO2_SYNTH) $(addprefix $(ECO2_DIR)/pnr/,final.def final.spef) $
 	exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2) $(LP_DIR)
+	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2) $(LP_DIR) $(HS_DIR)
 
 FORCE:
