@@ -227,10 +227,13 @@ hs-ci:
 HS_MEASURE_DEF ?= $(LP_PNR)/final.def
 HS_MEASURE_SPEF ?= $(LP_PNR)/final.spef
 HS_MEASURE ?= $(HS_DIR)/measure
+# End points up to this slack (ps) are listed; placement in place of a SPEF
+# times a placed layout with ideal clocks
+HS_MEASURE_BELOW ?= 0
 
-hs-measure: $(HS_MEASURE_DEF) $(HS_MEASURE_SPEF)
+hs-measure: $(HS_MEASURE_DEF) $(filter-out placement,$(HS_MEASURE_SPEF))
 	@mkdir -p $(HS_MEASURE)
-	DEF=$(HS_MEASURE_DEF) SPEF=$(HS_MEASURE_SPEF) SDC=$(HS_SDC) CORNER=slow REPORT=$(HS_MEASURE)/func.txt \
+	DEF=$(HS_MEASURE_DEF) SPEF=$(HS_MEASURE_SPEF) SDC=$(HS_SDC) CORNER=slow REPORT=$(HS_MEASURE)/func.txt SLACK_BELOW=$(HS_MEASURE_BELOW) \
 	  $(TIME_SESSION) scripts/speed_paths.tcl > $(HS_MEASURE)/func.log 2>&1 || { tail -20 $(HS_MEASURE)/func.log; exit 1; }
 	DEF=$(HS_MEASURE_DEF) SPEF=$(HS_MEASURE_SPEF) SDC=constraints/shift.sdc CORNER=slow REPORT=$(HS_MEASURE)/shift.txt \
 	  $(TIME_SESSION) scripts/speed_paths.tcl > $(HS_MEASURE)/shift.log 2>&1 || { tail -20 $(HS_MEASURE)/shift.log; exit 1; }

@@ -8,7 +8,8 @@ the RTL, R12 to R16 from a second review of the plan, and R19 from the
 routed layout. Rows E1 to E5 come from a review of the plan for release
 1.1, the ECO on the routed 1.0 database, and rows M1 to M5 from a review
 of the plan for release 1.2, the metal-only ECO on the routed 1.1
-database, each held in the same way before its work began. Each row names the test or run that covers it;
+database, and rows S1 to S5 from a review of the plan for release 1.4, the
+1.25 GHz grade, each held in the same way before its work began. Each row names the test or run that covers it;
 ``tests/README.rst`` maps the bench runs to these rows.
 
 .. list-table::
@@ -348,6 +349,57 @@ database, each held in the same way before its work began. Each row names the te
      - ``make eco2-probes`` (seven aims met at each of the seeds 1 to 7);
        ``make eco2-aims``; ``tests/README.rst``, Idle counts moved by one
        cycle.
+
+   * - S1
+     - The ``readback`` run's aimed clears sit at idle counts taken at
+       1.0 GHz. At 800 ps the lane-paced part of each event's path spans
+       more core cycles, so an event lands off its clear and the run fails
+       on values (0x103 read where 0x003 was expected).
+     - high
+     - The aims are taken again at 800 ps after the last RTL change, with
+       the method of ``tests/take_aims.py``, into the grade's copy of the
+       case generator, which may differ from 1.3's copy in the aim table
+       alone. The locked generator and cases stay as they are.
+     - ``make hs-aims`` (the table against fresh traces at 800 ps);
+       ``make hs-aims-table-check`` (the copy differs in the aim table
+       alone); ``make hs-probes`` (every aim met at seeds 1 to 7).
+   * - S2
+     - The deskew's alignment window of 20 core cycles is 16 ns at 800 ps,
+       14.1 lane words, below the specification's 16, and the locked
+       ``deskew`` case (lane 1's marker 13 words late) could time out.
+     - high
+     - Every count of core cycles that stands for a time at the lanes or
+       ports keeps its time at 800 ps. The window becomes 25 cycles (20 ns,
+       17.6 lane words), and the specification gives each new count.
+     - The ``deskew`` bench run at 800 ps; the constants' list in the run
+       record Speed grade; the reference of ``make hs-compare`` carries the
+       same counts.
+   * - S3
+     - The ``period_ns`` figure is the constrained period, so a goal on it
+       shows nothing about closure, and a missed grade would leave slack
+       failures that no pending row names.
+     - medium
+     - The goal only guards that the grade's constraints say 800 ps.
+       Closure is sign-off's slack items at that period. A miss would list
+       the failing slack items as pending with their figures, and the best
+       closing period would come from a separate timing run.
+     - The sign-off runs of ``signoff/foxglove_brp-hs.toml`` (slack items
+       at 800 ps, goal on ``period_ns``).
+   * - S4
+     - The plan let the outline and pin map move on a run's cause, against
+       the frozen outline and the chip's pin map.
+     - high
+     - Outline, die area and pin map are 1.3's. Only macro places may move,
+       with the cause in the run record.
+     - ``make hs-check-targets`` (frozen outline); ``make hs-view-compare``
+       (abstract pins, header and model pins against 1.3's).
+   * - S5
+     - A new configuration with no rows in ``runs/signoff.csv`` fails
+       ``record``, so a clean run before recording cannot pass.
+     - medium
+     - The grade's first whole sign-off on the working build runs with
+       ``--record``, then the clean ``make signoff``, then ``--release``.
+     - Run record Speed grade, sign-off runs; ``runs/signoff.csv``.
 
 Checked and found to hold in the first review: the window memory rotation
 (each write of subfield ``k + 1`` lands on an address read by subfield ``k``

@@ -1,7 +1,8 @@
 # Failing setup end points of a layout at one corner, each with its worst
 # path: start, end, slack, the cells on it, and the share of its delay in wire
 # Environment: DEF, SPEF, SDC, CORNER (slow or fast), REPORT; PLATFORM_DIR,
-# NUM_CORES and SLACK_BELOW (ps, default 0) optional
+# NUM_CORES and SLACK_BELOW (ps, default 0) optional. SPEF=placement times a
+# placed layout with ideal clocks and wires estimated from the placement.
 
 foreach name {DEF SPEF SDC CORNER REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -9,7 +10,8 @@ foreach name {DEF SPEF SDC CORNER REPORT} {
     exit 1
   }
 }
-foreach file [list $::env(DEF) $::env(SPEF) $::env(SDC)] {
+set placed [expr {$::env(SPEF) eq "placement"}]
+foreach file [concat [list $::env(DEF) $::env(SDC)] [expr {$placed ? {} : [list $::env(SPEF)]}]] {
   if {![file exists $file]} {
     puts "speed_paths: $file not found"
     exit 1
@@ -51,13 +53,18 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 # The scan enable stays free, with a false path from it, as in the flow. Held
 # at 0 by case analysis, the timer here took the cells' conditional arcs and
 # read paths up to 66 ps later than sign-off did.
 set ::scan_en_free 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+if {$placed} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SPEF)
+}
 
 report_worst_slack -max
 report_tns

@@ -2,14 +2,19 @@
 """Failing setup end points of a timing report, by unit and by kind.
 
     speed_table.py [--rst] FUNC_REPORT [SHIFT_REPORT]
+    speed_table.py --groups COUNT REPORT..
 
 Each report is written by speed_paths.tcl. The kind of an end point follows
 from its worst path: a port at either end, a memory output at the start, a
 clock gate's enable at the end, a start clock other than the end clock, a
 synchronized reset at the start, or else register-to-register logic
 (arithmetic depth). The shift report adds the scan row. --rst writes the two
-tables as reStructuredText for the run record. Fails on a line that it
-can't read, or when a report has no kind lines.
+tables as reStructuredText for the run record. --groups gives the worst
+slack of each group of end points (unit and sub-unit, such as
+u_chain0.u_square) in each report, one column a report, for the COUNT
+groups that are worst anywhere; a group with no end point in a report
+shows its bound. Fails on a line that it can't read, or when a report has
+no kind lines.
 """
 
 import re
@@ -120,8 +125,43 @@ def rst(failing, kinds, shift_kinds):
                     ["unit", "kind", "ends", "worst ps", "cells worst", "cells most", "data ps"], rows, {0, 1}))
 
 
+def group_of(pin):
+    parts = re.sub(r"\$.*", "", pin.split("/")[0]).split(".")
+    name = ".".join(parts[:2])
+    return re.sub(r"\[\d+\]", "", name) if parts[0].startswith("u_") else "ports"
+
+
+def groups(count, reports):
+    columns = []
+    bounds = []
+    for report in reports:
+        paths, _ = read(report)
+        with open(report) as handle:
+            header = handle.readline()
+        match = re.search(r"below (\S+) ps", header)
+        if not match:
+            sys.exit(f"speed_table: {report} has no bound in its first line")
+        bounds.append(float(match.group(1)))
+        worst = {}
+        for path in paths:
+            group = group_of(path["end"])
+            worst[group] = min(worst.get(group, path["slack"]), path["slack"])
+        columns.append(worst)
+    names = sorted({name for column in columns for name in column},
+                   key=lambda name: min(column.get(name, 1e9) for column in columns))[:count]
+    rows = [[name] + [f"{column[name]:.1f}" if name in column else f">{bound:g}"
+                      for column, bound in zip(columns, bounds)] for name in names]
+    print(rst_table("Worst setup slack by group of end points (ps)",
+                    ["group"] + [f"report {number + 1}" for number in range(len(reports))], rows, {0}))
+
+
 def main():
     arguments = sys.argv[1:]
+    if arguments[:1] == ["--groups"]:
+        if len(arguments) < 3 or not arguments[1].isdigit():
+            sys.exit(__doc__)
+        groups(int(arguments[1]), arguments[2:])
+        return
     as_rst = "--rst" in arguments
     arguments = [argument for argument in arguments if argument != "--rst"]
     if len(arguments) not in (1, 2):
