@@ -19,7 +19,7 @@ HS_SIGNOFF_ARGS ?=
 
 .PHONY: hs-source hs-synth hs-floorplan hs-place hs-spares hs-cts hs-route hs-final hs-extract hs-gds hs-images \
   hs-layout hs-equivalence hs-early hs-check-targets hs-own-checks hs-views hs-view-compare hs-power-compare \
-  hs-signoff hs-ci hs-measure hs-doc-images hs-port-registers
+  hs-signoff hs-ci hs-measure hs-doc-images hs-port-registers hs-outputs
 
 # Source copy
 # The bench stays 1.2's. The speed patch changes the RTL, design.json, the
@@ -75,9 +75,9 @@ $(HS_MERGED_CONFIG): flow/config.mk $(HS_CONFIG)
 	       key($$0) != "" && !(key($$0) in given)' $(HS_CONFIG) flow/config.mk; } > $@.new
 	mv $@.new $@
 
-# Layout stages: those of 1.3, with the spare cells and the tree after them
+# Layout stages: those of 1.3, with the output buffers after the spare cells
 HS_PNR := $(HS_DIR)/pnr
-HS_STAGES := $(LP_STAGES)
+HS_STAGES := $(patsubst lp_spares:8_spares,lp_spares:8_spares output_buffers:8_outputs,$(LP_STAGES))
 HS_ENV = RESULTS_DIR=$(HS_PNR) SYNTH_NETLIST=$(HS_SYNTH) SDC_FILE=$(HS_SDC) $(HS_SETTINGS)
 
 define hs_stage
@@ -136,6 +136,8 @@ $(HS_PNR)/images/congestion.png: $(HS_PNR)/10_route.odb flow/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(HS_PNR)/10_global.def IMAGE_CONGESTION=1 IMAGE_FILE=$@ $(HS_SETTINGS) $(DRAW) > $(@:.png=.log) 2>&1 \
 	  || { tail -20 $(@:.png=.log); exit 1; }
+
+hs-outputs: $(HS_PNR)/8_outputs.odb
 
 # Picture for the documents, committed; remake it with make hs-doc-images
 hs-doc-images: $(HS_PNR)/final.def flow/image.tcl
