@@ -154,7 +154,7 @@ ci:
 	wait $$lp_ci || status=1; \
 	wait $$hs_ci || status=1; \
 	$(MAKE) lp-lockstep lp-proof-units || status=1; \
-	$(MAKE) -k hs-compare hs-aims-table-check || status=1; \
+	$(MAKE) -k hs-compare hs-aims-table-check hs-unit hs-unit-mutants || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts
@@ -175,6 +175,7 @@ include lp_check.mk
 include power.mk
 include hs.mk
 include hs_check.mk
+include hs_unit.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
 # ECO2_SIGNOFF_ARGS to one ECO's alone. --record renews runs/signoff.csv, and --release runs the release

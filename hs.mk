@@ -167,7 +167,8 @@ hs-check-targets: $(HS_PNR)/8_place.odb $(HS_MERGED_CONFIG)
 
 # Own checks
 # The 1.3 checks on the final 1.4 layout and source copy, timed against the
-# grade's constraints, and the comparison with the reference
+# grade's constraints, the comparison with the reference, and the unit
+# benches with the surviving mutants of sign-off
 HS_CHECKS := $(HS_DIR)/checks
 
 hs-own-checks: hs-source
@@ -179,6 +180,7 @@ hs-own-checks: hs-source
 	$(MAKE) --no-print-directory hs-probes || status=1; \
 	$(MAKE) --no-print-directory hs-aims-table-check || status=1; \
 	$(MAKE) --no-print-directory hs-compare || status=1; \
+	$(MAKE) --no-print-directory hs-unit hs-unit-mutants || status=1; \
 	exit $$status
 
 # Views of the final 1.4 layout, with its spare list
