@@ -46,19 +46,19 @@ foxglove_brp-eco2,timed_endpoints,81388
 foxglove_brp-eco2,wire_length_um,251402
 foxglove_brp-hs,bench_latency_cycles,138
 foxglove_brp-hs,bench_subfield_ns,290.9
-foxglove_brp-hs,cell_area_um2,12837
+foxglove_brp-hs,cell_area_um2,12848.5
 foxglove_brp-hs,core_area_um2,28342
 foxglove_brp-hs,die_area_um2,29094.1
 foxglove_brp-hs,excepted_endpoints,224
 foxglove_brp-hs,exceptions,10
-foxglove_brp-hs,hold_slack_ns,0.007132
+foxglove_brp-hs,hold_slack_ns,0.008053
 foxglove_brp-hs,max_delays_ns,0.7
 foxglove_brp-hs,period_ns,0.8
-foxglove_brp-hs,power_mw,106.951
-foxglove_brp-hs,setup_slack_ns,0.030676
+foxglove_brp-hs,power_mw,106.974
+foxglove_brp-hs,setup_slack_ns,0.029936
 foxglove_brp-hs,synth_cells,65649
 foxglove_brp-hs,timed_endpoints,91470
-foxglove_brp-hs,wire_length_um,280444
+foxglove_brp-hs,wire_length_um,280663
 foxglove_brp-lp,bench_latency_cycles,143
 foxglove_brp-lp,bench_subfield_ns,290.9
 foxglove_brp-lp,cell_area_um2,11314.3
