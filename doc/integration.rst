@@ -587,6 +587,44 @@ functional constraints time as before. The power figure for the chip's
 budget is 100.30 mW on the workload at the typical corner, of which
 65.68 mW are the memories by model and by the locked estimates.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.25 GHz grade of the 1.3 function, in the same outline,
+with the same pin map, macro places and abstract pins (``make
+hs-view-compare`` compares them with 1.3's). ``core_clk`` runs at 800 ps;
+the port budgets keep their values in ps (``cmd_*`` inputs 450 ps,
+``res_*`` outputs 550 ps from the mean clock arrival at the registers,
+lanes 400 ps after ``lane_clkN`` at the pin, other ports 500 ps), so the
+block keeps 350 ps for a command input and 250 ps for a result output. The
+minimum low time of ``core_rst_n`` stays 14 ns, which is 17.5 cycles at
+this clock. Every mask, the Liberty models, the netlists and the SPEF are
+new and are taken again from ``build/hs/views`` (``make hs-views``).
+
+Its clock tree is new. The chip should deliver ``core_clk`` to the block's
+pin earlier than to the MAC's registers by 1.4's mean latency:
+
+.. table:: Clock latency from the pin in release 1.4, func mode (working build at commit 9c31d81)
+
+   =================== ============== ============ =============== ===============
+   sinks               clock          sinks        SS (ps)         FF (ps)
+                                                   least/mean/most least/mean/most
+   =================== ============== ============ =============== ===============
+   all flops           ``core_clk``   21,951       173/188/200     110/118/127
+   command captures    ``core_clk``   64           185/190/196     116/117/124
+   ``cmd_ready``       ``core_clk``   1            196             124
+   ``res_ready``       ``core_clk``   2            195/195/195     123/123/123
+   captures
+   result launches     ``core_clk``   67           187/189/195     118/120/123
+   macro clock pins    ``core_clk``   16           183/190/197     113/120/123
+   =================== ============== ============ =============== ===============
+
+The lane trees stay inside the lane budgets (65.7 ps at most at SS, skew
+9.4 ps); their figures are in ``build/hs/checks/timing/clock_latency.txt``.
+The power figure for the chip's budget is 106.97 mW on the workload at the
+typical corner, of which 65.81 mW are the memories by model and by the
+locked estimates.
+
 Estimates
 ---------
 

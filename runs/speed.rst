@@ -258,3 +258,233 @@ history and the buffer's full mark, the despread start at word 224 of the
 of ``core_rst_n`` is stated in ns (14 ns, 17.5 cycles at 800 ps). The 1.3
 RTL also passes the ``deskew`` run at 800 ps with the old window, so that
 case alone does not show that 25 cycles are needed.
+
+East edge registers
+-------------------
+
+Each ``res_*`` output leaves its register through an inverter (the scan
+flops give QN only) and a hold buffer, and each ``cmd_*`` input reaches
+its first register through the port buffer. ``make hs-port-registers``
+lists the register at the other end of each port's worst path, its place,
+its distance from the pin and the slack at SS (800 ps). The worst input is
+``res_ready``, into the enables of the skid buffer's clock gates:
+
+.. table:: East port registers of the 1.4 layout (SS)
+
+   ======= ===== ========================== ============ ===========
+   ports   count register from the pin      worst port   worst slack
+   ======= ===== ========================== ============ ===========
+   outputs 68    5.2 um mean, 21.9 um most  res_data[22] +57.5 ps
+   inputs  32    53.0 um mean, 84.9 um most res_ready    +27.5 ps
+   ======= ===== ========================== ============ ===========
+
+The result registers (``u_host.u_output``) sit in the east column beside
+their pins, 3.9 um away for the worst one, and the output path is the
+register, the inverter, a hold buffer and the pin. The hold buffers are
+there because the outputs' minimum delay counts from the mean clock
+arrival, and at FF the registers' clock comes a few ps before that mean.
+The command inputs have 350 ps and reach registers up to 85 um in, in the
+host's command queue, with +27 ps or more. ``cmd_ready`` and ``res_valid``
+are single registers, 21.9 um and 13.9 um from their pins (+70.6 and
++78.4 ps), and ``cmd_ready`` leaves through a buffer of its own at the pin
+(below). In 1.3 at 800 ps ``res_valid`` missed by 30.4 ps from a register
+28.3 um from its pin.
+
+Threshold voltage and hold
+--------------------------
+
+Synthesis picks each cell's flavour against the grade's constraints from
+all three libraries (RVT first, so flops and the tree's own choice come
+first), and the flow's repair sizes and swaps flavours after the tree and
+after global routing. No SLVT was forced: the own check reads 3.7% SLVT
+of 74,868 cells (1.3: 5.0% of 65,012; limit 32%), and standard-cell
+leakage at TT is 0.063 mW on the workload run (1.3: 0.055 mW), by
+sign-off's power table. Hold buffers (``hold*`` cells of the final
+layout, all RVT) number 4,851 against 4,858 in 1.3, so faster cells did
+not raise them; hold at FF is +8.1 ps (1.3: +7.9 ps).
+
+Runs
+----
+
+Each layout ran in about 2.5 minutes at 8 threads. Figures are sign-off's
+slack check at 800 ps unless named otherwise.
+
+.. table:: Runs that decided something
+
+   ===================================== ========== ========= ====================================
+   run                                   setup (SS) hold (FF) outcome
+   ===================================== ========== ========= ====================================
+   1.3 layout timed at 800 ps            -158.3 ps  +7.9 ps   table of where the time goes
+   1.3 RTL for 800 ps, LVT tree (trial)  +26.9 ps   +5.5 ps   synthesis alone closes the grade
+   1.3 RTL for 800 ps, SLVT tree (trial) +26.5 ps   +6.5 ps   SLVT tree taken
+   1.3 RTL, 25-cycle window, grade flow  +23.2 ps   +7.5 ps   28 passed, record failed (no rows)
+   speed patch, first version            +47.5 ps   +6.8 ps   slack, clocks, electrical pass
+   speed patch, final                    +30.7 ps   +7.1 ps   SIGNOFF PASS (f27c77a), views failed
+   same, cmd_ready's own output buffer   +29.9 ps   +8.1 ps   SIGNOFF PASS with --record (9c31d81)
+   ===================================== ========== ========= ====================================
+
+The final patch restructured the host's drop counts and a few chain
+details after the first. Its first layout came out with 17 ps less setup
+margin than the first version's, all of it on the ``res_*`` output paths
+(+20.5 ps by the project's timing script, the inside paths +42 ps and
+more), which shows how much the port paths move with the placement of the
+east column. The release layout, with the output buffer of ``cmd_ready``,
+has the outputs at +57.5 ps and the inside paths limiting: the squares of
+chain 3 at +24.2 ps and the power update of chain 1 at +25.9 ps by the
+script, +29.9 ps by sign-off.
+
+Timing model of cmd_valid
+-------------------------
+
+The views of the final patch's first layout failed their own check at SS:
+the Liberty model gave ``cmd_valid`` a setup slack of 235.7 ps against
+251.9 ps for the block (-16.2 ps, tolerance 10 ps; every other port within
+3 ps). The path runs from ``cmd_valid`` through a NAND2 whose other input is
+the ``cmd_ready`` output net, read inside the block, into
+``u_host.command_count``. When the layout tool writes the model it times
+the inside paths with that output loaded to its driver's largest
+capacitance (92.16 fF for the BUFx3 that drove it), while the block is
+timed at the 10 fF of the constraints. Disabling arcs one by one and
+rewriting the model showed it: with the NAND's side input off, model and
+block agreed to 0.0 ps, and with ``cmd_ready`` loaded to 92.16 fF in the
+block session they agreed again. The derates, reconvergence credit and the
+hold buffer on the path were ruled out the same way. 1.3's -3.0 ps on the
+same port is this effect with a weaker driver (46.08 fF).
+
+The fix is in the layout: a stage after the spare cells
+(``flow/output_buffers.tcl``, 1.4 only) gives every output that is also
+read inside a buffer of its own at the pin (``OUTPUT_PORT_BUFFER``, a
+BUFx4), so the top's load no longer sits on the inside net. Only
+``cmd_ready`` qualifies. A post-route trial of the same buffer on a copy of
+the views took the difference to +0.8 ps (SS), +0.8 (TT) and +1.0 ps (FF).
+The model still leaves out paths through a full adder's carry output into
+its own sum (CON to SN), where it reads 3.4 ps optimistic against the
+block, within the tolerance but on the unsafe side; the view scripts cannot
+mend that.
+
+Mutants
+-------
+
+Sign-off's mutant run on the 1.4 RTL (the locked bench at 800 ps) caught
+26 of 30 drawn mutants and 18 of 20 in control logic, above its bars
+(1.3: 29 of 30 and 19 of 20). Six survive. Four sit in the speed patch's
+ranking adders and squares, one in the chain's peak ring, and one is the
+known survivor of earlier releases (the reset of the ranking's log-stage
+failure register, reloaded one cycle after reset from a stage that
+clears; ``tests/README.rst``, Surviving mutants). The bench cannot change,
+so the better tests are unit benches of the grade (``make hs-unit``): the
+prefix adders at every width instantiated, the comparator and the squares
+against plain operators (366,000 vectors, every 13-bit square), and the
+chain's peak ring under reset. ``make hs-unit-mutants`` applies each of the
+five new survivors to a copy of the RTL, and each is caught:
+
+.. table:: Surviving mutants of the 1.4 sign-off run
+
+   ====== ================================================ ============================ ================
+   mutant change                                           reachable from legal inputs  caught by
+   ====== ================================================ ============================ ================
+   2      tap adder, generate stuck at 1 (false carry)     no: needs a tap square       arith_tb
+                                                           near 2^20, at most 2^18
+   9      square sum, partial product bit stuck at 1       no: needs abs(x) >= 3072,    arith_tb
+                                                           at most 512 at W = 8
+   24     square adder, group propagate stuck at 1         yes: chain 1's second tap    arith_tb
+                                                           at 182 and above; the
+                                                           bench's reach 69
+   28     tap adder, generate stuck at 0 (lost carry)      no: needs a square of 2^19   arith_tb
+   94     chain peak step ignores its reset                no effect at the ports: the  peak_reset_tb
+                                                           first pair after reset
+                                                           rewrites the ring
+   ====== ================================================ ============================ ================
+
+Sign-off's figure still counts them as survivors, since its mutant run
+reads only the locked bench.
+
+Before and after
+----------------
+
+1.3 figures are from its sign-off at 1.0 GHz in the working build (the
+release run of ae9d252 gave the same), 1.4 figures from
+``signoff run signoff/foxglove_brp-hs.toml --record`` on the working
+build at commit 9c31d81 and the own checks on the same layout. The ten
+worst groups of end points come from ``scripts/speed_paths.tcl`` on each
+extracted layout at its own period, which reads about 16 ps worse than
+sign-off.
+
+.. table:: Release 1.3 and release 1.4
+
+   ====================================== ======================= ========================
+   figure                                 1.3 (1.0 GHz)           1.4 (1.25 GHz)
+   ====================================== ======================= ========================
+   setup, func SS / TT / FF               +41.7 / +265.7 / +318.5 +29.9 / +120.6 / +147.6
+   hold, func SS / TT / FF                +22.3 / +14.1 / +7.9    +17.5 / +13.7 / +8.1
+   setup, shift SS / FF                   +469.3 / +583.6         +469.5 / +588.6
+   hold, shift SS / FF                    +22.3 / +7.9            +17.5 / +8.1
+   worst groups (script)                  u_ranking.u_part_data,  u_chain3.u_square,
+                                          u_chain3.u_square,      u_chain1.u_power,
+                                          u_chain0.u_shift,       u_host.u_skid,
+                                          u_chain1.g_cover        u_chain0.u_shift, u_part
+   synthesized cells, flops               56,326, 19,882          65,649, 22,227
+   placed cells, cell area                65,012, 11,314 um2      74,868, 12,848 um2
+   utilization (sign-off)                 55.7%                   61.1%
+   SLVT share (own)                       5.0%                    3.7%
+   hold buffers                           4,858                   4,851
+   core_clk insertion, skew, SS (own)     224.2, 24.0 ps          199.8, 26.7 ps
+   lane clock insertion, skew, SS (own)   77.2, 12.6 ps           65.7, 9.4 ps
+   clock slew at registers, TT (sign-off) 43.1 ps                 39.6 ps
+   port register skew (sign-off)          10.0 ps                 10.9 ps
+   Gray bus delay and skew, SS (own)      170.4, 27.0 ps          168.6, 40.2 ps
+   bench latency                          143 cycles (143 ns)     138 cycles (110.4 ns)
+   standard-cell power (workload, TT)     34.62 mW                41.17 mW
+   flops, clock buffers, gates, logic     21.68, 4.89, 4.24, 3.80 24.50, 7.28, 4.92, 4.46
+   power, all (memories by model)         100.30 mW               106.97 mW
+   standard-cell leakage, TT              0.055 mW                0.063 mW
+   static IR drop                         1.94%                   1.94%
+   wire length, vias                      245,617 um, 503,594     280,663 um, 576,539
+   mutants caught, all / control          96.7% / 95.0%            86.7% / 90.0%
+   ====================================== ======================= ========================
+
+Standard-cell power rose 19%, less than the 25% by which the clock rate
+rose, since the workload run is paced by the lanes and lasts about as
+long (38.3 us against 38.6 us): flops +2.82 mW (2,345 more flops, most
+behind gates), clock buffers +2.39 mW (the SLVT tree of 447 cells at
+1.25 GHz), gates +0.68 mW and logic +0.66 mW. By unit, each chain drew
+0.75 to 0.81 mW more, and the cells that synthesis and layout add 3.05 mW
+more (``make hs-power-compare``). The figure stays under 1.25 times 1.3's (43.3 mW), so no cause
+beyond the clock rate and the added stages is named. The bench's latency
+counts core cycles from a sequence's last lane word to its list; the
+added three cycles sit in 138 against the 135 of the 1.3 RTL at 800 ps,
+and the core cycles of the lane-paced part fall at the faster clock.
+
+The layout:
+
+.. image:: ../doc/images/hs_layout.png
+
+(``make hs-doc-images``, from the final layout of commit 9c31d81.)
+
+What failed or went unchecked
+-----------------------------
+
+- The first release layout's views failed their own model check on
+  ``cmd_valid`` (above); the output buffer of ``cmd_ready`` mended it.
+  The model still omits paths through a full adder's carry output into
+  its own sum, 3.4 ps optimistic against the block where that path is the
+  worst, within the 10 ps tolerance.
+- The trials that chose the tree and showed that synthesis for 800 ps
+  closes the unchanged function ran with copies of the scripts in a
+  scratch folder, not from a make target.
+- ``scripts/speed_paths.tcl`` reads about 16 ps worse than sign-off on the
+  same layout, and reads 66 ps worse with the scan enable held at 0. Its
+  figures rank paths; closure is sign-off's.
+- The ranking's restructured units and the chains are shown equal to 1.3
+  only by the comparison with the reference. The host was proved equal
+  to 1.3's once in a scratch folder; no proof is a make target.
+- The comparison allows a list that the backpressure run's reference
+  sends and the grade replaces (the bench paces ``res_ready`` on the
+  grade's beats), and replays command words to the reference when it is
+  ready, up to 6 cycles late in ``readback``. Both rules are stated in
+  ``hs_check.mk``.
+- The locked ``deskew`` case also passes at 800 ps with the 20-cycle
+  window (its marker is 14.8 ns late, under 16 ns), so the bench does not
+  show that 25 cycles are needed; the specification's 16 lane words do.
+- The elastic buffers' lane-side clock pins still arrive 7 to 9 ps after
+  their lane's registers, from the wire to the memory pin.
