@@ -154,7 +154,7 @@ ci:
 	wait $$lp_ci || status=1; \
 	wait $$hs_ci || status=1; \
 	$(MAKE) lp-lockstep lp-proof-units || status=1; \
-	$(MAKE) -k hs-compare hs-aims-table-check hs-unit hs-unit-mutants || status=1; \
+	$(MAKE) -k hs-compare hs-aims-table-check hs-probes hs-unit hs-unit-mutants || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts
