@@ -503,7 +503,7 @@ configuration's alone.
 configurations, the 1.2 coincidence probes, the 1.3 and 1.4 flows through
 placement with their equivalence, floorplan checks and early sign-off, the
 1.3 lockstep with 1.2, the 1.3 unit proof, and the 1.4 comparison with its
-reference and aim-table check.
+reference, aim-table check, coincidence probes and unit benches.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
 commit ae9d252, with the lock, design and bench of all four configurations,
