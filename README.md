@@ -343,7 +343,17 @@ failures, restructured adders in the ranking and host, the deskew's
 alignment window at 25 core cycles (20 ns, as 20 cycles were at 1.0 GHz),
 and the `readback` run's aims taken again at 800 ps in the grade's copy of
 the case generator. Result packets and replies carry 1.3's content in
-1.3's order; the result stream comes three core cycles later. The grade's
+1.3's order; the result stream comes three core cycles later. The
+grade's aims, taken after the last RTL change by the copy's
+`tests/take_aims.py` method with the simulator at 800 ps
+(`hs/compare/take_grade_aims.py`), are 8 idle counts for a failure at a
+read at every seed, as in 1.3, 7 for a failure at a write (1.3: 6 at seed
+2), 33 to 34 for a dropped list at a read (1.3: 29 to 30) and 32 to 33 at
+a write (1.3: 28 to 29). They moved because the lane-paced part of each
+event's path spans more core cycles at 800 ps and the peak stream is three
+cycles longer. `make hs-aims` takes them again against fresh traces, `make
+hs-aims-table-check` holds the grade's generator to 1.3's but for the aim
+table, and `make hs-probes` sees every aim met at seeds 1 to 7. The grade's
 constraints are `constraints/hs/func.sdc` (the 1.0 functional constraints
 with an 800 ps period), its layout settings `flow/hs.mk` (the SLVT clock
 tree of 1.0, the spare groups of 1.3 and an own buffer on `cmd_ready`), its configuration
