@@ -516,13 +516,13 @@ placement with their equivalence, floorplan checks and early sign-off, the
 reference, aim-table check, coincidence probes and unit benches.
 
 `.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
-commit ae9d252, with the lock, design and bench of all four configurations,
-the 1.2 coincidence probes, the 1.0 and 1.3 flows through placement with
-their equivalence, floorplan checks and early sign-off, and the 1.3
-lockstep with 1.2, an empty HOME, a bare environment and an empty build
-folder, it passed in 598 s, beside a clean `make signoff` on the same
-machine, from a fresh clone of 9079f7e, alone, in 486 s, and from one of
-d7aabcd, with the unit proof added, in 553 s, against an aim of 20
+commit bfb08d1, with the lock, design and bench of all five configurations,
+the 1.2 coincidence probes, the 1.0, 1.3 and 1.4 flows through placement
+with their equivalence, floorplan checks and early sign-off, the 1.3
+lockstep and unit proof, and the 1.4 comparison, aim-table check, probes
+and unit benches, an empty HOME, a bare environment and an empty build
+folder, it passed in 525 s beside a clean `make signoff` on the same
+machine (85462ec, without the 1.4 probes: 570 s), against an aim of 20
 minutes. The build folder is
 `build/`, which may be a link to a cache folder. The flow is repeatable at a
 fixed thread count: the clean checkout of 0068dbc rebuilt the netlist and
