@@ -92,9 +92,16 @@ The 1.4 figures are those of ``signoff run signoff/foxglove_brp-hs.toml
 insertion 199.8 ps and skew 26.7 ps by the own check (SS), clock slew at
 the registers 39.6 ps (TT), SLVT share 3.7%.
 
-A clean ``make signoff SIGNOFF_ARGS=--record`` of all five configurations
-from a fresh clone of commit 85462ec is the release run; its verdict is
-given in the README once it has ended.
+Release 1.4 is commit 85462ec. From a fresh clone of it with an empty
+build folder, ``make signoff SIGNOFF_ARGS=--record`` (132.9 min) gave
+SIGNOFF PASS on 1.0, 1.1, 1.2, 1.3 and 1.4 (27, 28, 28, 27 and 27 passed)
+with every own check, the comparison with the reference, the probes, the
+unit benches, the view comparisons and the views passing, the final DEF
+files of 1.0 to 1.3 byte for byte as before, the 1.4 DEF that of the
+working build, and ``runs/signoff.csv`` unchanged.
+``signoff run signoff/foxglove_brp-hs.toml --release`` on that build gave
+SIGNOFF PASS, 28 passed with the record compared
+(``runs/excerpts/release_85462ec.txt``).
 
 How to build
 ------------

@@ -488,3 +488,14 @@ What failed or went unchecked
   show that 25 cycles are needed; the specification's 16 lane words do.
 - The elastic buffers' lane-side clock pins still arrive 7 to 9 ps after
   their lane's registers, from the wire to the memory pin.
+
+Release run
+-----------
+
+From a fresh clone of commit 85462ec with an empty build folder,
+``make signoff SIGNOFF_ARGS=--record`` took 132.9 min and gave SIGNOFF PASS
+on all five configurations, with every own check and view passing; the
+1.4 DEF matched the working build's and ``runs/signoff.csv`` stayed
+unchanged. ``signoff run signoff/foxglove_brp-hs.toml --release`` on that
+build gave SIGNOFF PASS, 28 passed with the record compared, in 19.5 min
+(``runs/excerpts/release_85462ec.txt``).

@@ -29,8 +29,9 @@ The run records are in [runs/](runs/).
 
 ## Status
 
-Release 1.4, the 1.3 function with `core_clk` at 1.25 GHz (800 ps) in a new
-layout, is the current release, beside release 1.3 at 1.0 GHz. Release 1.3
+Release 1.4 (commit 85462ec), the 1.3 function with `core_clk` at 1.25 GHz
+(800 ps) in a new layout, is the current release and is signed off, beside
+release 1.3 at 1.0 GHz. Release 1.3
 was a new layout of the 1.2 function with its idle registers and memory
 clocks gated, release 1.2 a metal-only ECO on the routed database of
 release 1.1, and 1.1 an ECO on the routed database of release 1.0 (below).
@@ -370,9 +371,20 @@ layout before it (commit f27c77a) also passed sign-off, but its timing
 model of `cmd_valid` read 16.2 ps below the block; `cmd_ready` now leaves
 through a buffer of its own (runs/speed.rst, Timing model of cmd_valid).
 
-A clean `make signoff SIGNOFF_ARGS=--record` of all five configurations
-from a fresh clone of commit 85462ec is the release run (below, when it
-has ended).
+Release 1.4 is commit 85462ec. From a fresh clone of it with an empty build
+folder, `make signoff SIGNOFF_ARGS=--record` (132.9 min, the 1.3 and 1.4
+layouts built beside the 1.0 to 1.2 chain) gave **SIGNOFF PASS** on 1.0,
+1.1, 1.2, 1.3 and 1.4 (27, 28, 28, 27 and 27 passed), with every own check,
+the probes, the 1.3 lockstep, the 1.4 comparison, aim-table check and unit
+benches, the view comparisons and the views passing. The final DEF files
+of 1.0 to 1.3 came out byte for byte those of the earlier releases, the
+1.4 DEF that of the working build (MD5 00765cb9...), and
+`runs/signoff.csv` unchanged. `signoff run signoff/foxglove_brp-hs.toml
+--release` on that build gave **SIGNOFF PASS**, 28 passed with the record
+compared (19.5 min, `runs/excerpts/release_85462ec.txt`). In a clone with
+no locked limits beside it, sign-off reports `lock` as not applicable; it
+passed in the working build's runs. Later commits change documents and CI
+only (CI also runs the 1.4 probes since ad5caff).
 
 | figure | limit | 1.3 (1.0 GHz) | 1.4 (1.25 GHz) |
 |---|---|---|---|
