@@ -527,7 +527,12 @@ placement with their equivalence, floorplan checks and early sign-off, the
 1.3 lockstep with 1.2, the 1.3 unit proof, and the 1.4 comparison with its
 reference, aim-table check, coincidence probes and unit benches.
 
-`.ci/run` installs what CI needs and calls `make ci`. From a fresh clone of
+`.ci/run` installs what CI needs, stops with a message when `build/` has
+less than 5 GB free (`CI_MIN_FREE_GB` overrides it; a run with 100000 was
+seen to stop), and calls `make ci`. A CI run of eff24c1 on record had
+failed on a full disk (sign-off's early timing could not write its files);
+from a fresh clone of eff24c1 on a disk with room it passed in 556 s and
+left 2.5 GB in `build/`. From a fresh clone of
 commit bfb08d1, with the lock, design and bench of all five configurations,
 the 1.2 coincidence probes, the 1.0, 1.3 and 1.4 flows through placement
 with their equivalence, floorplan checks and early sign-off, the 1.3
