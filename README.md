@@ -532,7 +532,8 @@ less than 5 GB free (`CI_MIN_FREE_GB` overrides it; a run with 100000 was
 seen to stop), and calls `make ci`. A CI run of eff24c1 on record had
 failed on a full disk (sign-off's early timing could not write its files);
 from a fresh clone of eff24c1 on a disk with room it passed in 556 s and
-left 2.5 GB in `build/`. From a fresh clone of
+left 2.5 GB in `build/`; a fresh clone of 5ab789a, with this check,
+passed in 588 s. From a fresh clone of
 commit bfb08d1, with the lock, design and bench of all five configurations,
 the 1.2 coincidence probes, the 1.0, 1.3 and 1.4 flows through placement
 with their equivalence, floorplan checks and early sign-off, the 1.3
