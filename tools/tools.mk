@@ -24,6 +24,9 @@ SIMULATE = poppy sim
 # A macro for the simulation above: $(SIMULATE_DEFINE)NAME
 SIMULATE_DEFINE = -D
 
+# A parameter of the tops for the simulation above: $(SIMULATE_PARAMETER)NAME=VALUE
+SIMULATE_PARAMETER = -G
+
 # Four-state simulation whose value-change dump holds unpacked arrays too:
 # sources, then --top TOP
 SIMULATE_DUMP = poppy sim --threads $(SIM_THREADS) +vcd_arrays
