@@ -176,6 +176,7 @@ include power.mk
 include hs.mk
 include hs_check.mk
 include hs_unit.mk
+include golay.mk
 
 # SIGNOFF_ARGS goes to every configuration, ECO_SIGNOFF_ARGS and
 # ECO2_SIGNOFF_ARGS to one ECO's alone. --record renews runs/signoff.csv, and --release runs the release

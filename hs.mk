@@ -218,9 +218,11 @@ hs-signoff: hs-layout
 # Continuous integration of 1.4: the bench on its source copy, the flow
 # through placement with its equivalence, floorplan targets and early
 # sign-off, and the comparison with the reference
+HS_CI_CHECKS ?= lock,design,bench
+
 hs-ci:
 	status=0; \
-	$(MAKE) hs-source && signoff run $(HS_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
+	$(MAKE) hs-source && signoff run $(HS_SIGNOFF_CONFIG) --only $(HS_CI_CHECKS) -j 4 || status=1; \
 	$(MAKE) hs-place && $(MAKE) -k hs-check-targets hs-equivalence hs-early || status=1; \
 	exit $$status
 

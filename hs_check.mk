@@ -23,7 +23,9 @@ hs-reference: lp-source
 	mkdir -p $(dir $(HS_REFERENCE))
 	cp -r $(LP_SRC) $(HS_REFERENCE)
 	sed -i 's|$(LP_SRC)/|$(HS_REFERENCE)/|g' $(HS_REFERENCE)/design.json
-	patch -p1 --no-backup-if-mismatch --quiet -d $(HS_REFERENCE) < $(HS_REFERENCE_PATCH)
+	for patch in $(HS_REFERENCE_PATCH); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(HS_REFERENCE) < $$patch; \
+	done
 
 # Reference comparison
 # Every bench run of the grade's design.json, at the period of its first
