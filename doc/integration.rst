@@ -163,18 +163,19 @@ Resets
 Every reset pin is active low and asynchronous to every clock, so the chip
 may assert and release it at any time. Inside, each pin passes a two-flop
 synchronizer in its own clock's domain, and from there a second one in
-every other domain that it clears. A reset takes effect two to three
-cycles after the pin falls and ends two to three cycles after it rises.
-The port budget of a reset pin (Port budgets, below) covers only the path
-to the first flop of its own synchronizer.
+every other domain that it clears. The edge at which each reset acts in
+each domain, and the first edge at which a transfer is taken again, are
+given in the interface specification (Resets). The port budget of a reset
+pin (Port budgets, below) covers only the path to the first flop of its own
+synchronizer.
 
 .. table:: Resets
 
    ================ ================================================ ==============================
    pin              clears                                           minimum low time
    ================ ================================================ ==============================
-   ``core_rst_n``   all core logic and the write sides of all four   14 ns (14 core cycles, 12.3
-                    lanes                                            cycles of each lane clock)
+   ``core_rst_n``   all core logic and the write sides of all four   14 ns
+                    lanes
    ``lane_rst_nN``  the write and read sides of lane N               14 ns
    ================ ================================================ ==============================
 
@@ -597,8 +598,8 @@ the port budgets keep their values in ps (``cmd_*`` inputs 450 ps,
 ``res_*`` outputs 550 ps from the mean clock arrival at the registers,
 lanes 400 ps after ``lane_clkN`` at the pin, other ports 500 ps), so the
 block keeps 350 ps for a command input and 250 ps for a result output. The
-minimum low time of ``core_rst_n`` stays 14 ns, which is 17.5 cycles at
-this clock. Every mask, the Liberty models, the netlists and the SPEF are
+minimum low time of ``core_rst_n`` stays 14 ns (interface specification,
+Resets). Every mask, the Liberty models, the netlists and the SPEF are
 new and are taken again from ``build/hs/views`` (``make hs-views``).
 
 Its clock tree is new. The chip should deliver ``core_clk`` to the block's

@@ -15,7 +15,7 @@ Ports
    ================= ===== ====== ============ ===============================================
    port              dir   width  clock        meaning
    ================= ===== ====== ============ ===============================================
-   core_clk          in    1                   core clock, 1.0 GHz
+   core_clk          in    1                   core clock, 1.0 to 1.25 GHz
    core_rst_n        in    1      (any)        block reset, active low
    lane_clkN         in    1                   lane N clock, 880 MHz, N = 0 to 3
    lane_rst_nN       in    1      (any)        lane N reset, active low
@@ -41,7 +41,8 @@ Every input is sampled on the rising edge of its clock and every output is
 driven from a flop. A transfer on the command or result stream happens on
 a rising edge of ``core_clk`` at which both valid and ready are high. The
 block never makes ``res_valid`` depend on ``res_ready`` and never withdraws
-a beat once ``res_valid`` is high.
+a beat once ``res_valid`` is high. The MAC may lower ``cmd_valid`` or change
+the command word in any cycle in which the word is not taken.
 
 Timing at the ports: the lane inputs arrive up to 400 ps after ``lane_clkN``
 at the pin. The command inputs arrive up to 450 ps after, and the result
@@ -67,8 +68,13 @@ taken only when it is high. ``laneN_marker`` is set on the word whose
 sample 0 is the first sample of a training sequence, on the latest path
 that the window covers (tap 63). Only a sequence's first subfield carries a
 marker; subfield ``s`` starts ``256 s`` words after it. At least 32 words
-must precede a marker on each lane after a reset or a lost word, and the
-four lanes' markers may be skewed by at most 12 words. A marker seen on
+must precede a marker on each lane after a reset or a lost word (the word
+that carries the lost-word flag counts as the first of the 32). Every word
+of a sequence, the marker included, reaches the four lanes within 12 lane
+clock cycles of each other, counting cycles in which valid is low on some
+lanes only. Larger skew is outside this interface: the alignment can time
+out, or a lane ahead can drop words, and a loss is seen only when that lane
+writes its next word, so the open sequence waits until then. A marker seen on
 all four lanes before ``256 N`` words of the open sequence ends it as
 failed and starts a new sequence.
 
@@ -90,9 +96,10 @@ both. The header holds the opcode in ``[31:28]``.
                               bank packet
    ====== ============ ====== ==============================================================
 
-A packet with another opcode, with the wrong number of words, or that starts
-without ``cmd_first``, is discarded up to its ``cmd_last`` and counts in the
-bad command counter. A word with ``cmd_first`` always starts a new packet,
+Header bits outside the named fields are ignored. A packet with another
+opcode, with the wrong number of words, or that starts without
+``cmd_first``, is discarded up to its ``cmd_last`` and counts in the bad
+command counter. A word with ``cmd_first`` always starts a new packet,
 and a packet that it cuts short is discarded and counted. A read or a bank
 read produces its reply packet exactly once; the next command is not taken
 from the input buffer until the reply has been queued, so replies leave in
@@ -139,6 +146,9 @@ index. Invalid entries and all unnamed bits are zero.
    21   new sequence marker before the open sequence was complete
    ==== ==================================================================
 
+When causes meet in one cycle, a failure list may carry more than one cause
+bit.
+
 .. table:: Register packet (2 beats)
 
    ==== ========= ==================================
@@ -177,6 +187,7 @@ Registers
    0x04    STATUS      RO     0x00000000   ``[3:0]`` lane N read side up,
                                            ``[4]`` sequence open,
                                            ``[31:16]`` sequences started
+                                           (16 bits, wraps)
    0x05    ERRORS      RC/WC  0x00000000   ``[7:0]`` failed sequences,
                                            ``[15:8]`` lists dropped,
                                            ``[23:16]`` bad command packets,
@@ -242,6 +253,9 @@ Meeting on one resource
   cycles before it (before the write's header) and one cycle after it.
 - Read against a full reply register. A read waits at the head of the input
   buffer while the reply register holds a reply that has not yet left.
+  A reply leaves the reply register when its last beat enters the result
+  port's two-beat output stage, so while ``res_ready`` is low one more read
+  is taken, and an ERRORS read clears then.
   A read of ERRORS that waits clears nothing, and it clears in the cycle in
   which it is finally taken.
 - Reset in mid-packet. A command packet cut by ``core_rst_n`` is lost: after
@@ -255,18 +269,55 @@ Resets
 
 .. table:: Resets
 
-   ============= =================================================== ==============================
+   ============= =================================================== ===================================
    pin           clears                                              minimum low time
-   ============= =================================================== ==============================
-   core_rst_n    all core logic and all four lane write sides        14 ns (14 core cycles,
+   ============= =================================================== ===================================
+   core_rst_n    all core logic and all four lane write sides        14 ns (17.5 core cycles at 800 ps,
                                                                      12.3 cycles of each lane clock)
    lane_rst_nN   lane N write side and lane N read side              14 ns
-   ============= =================================================== ==============================
+   ============= =================================================== ===================================
 
-Each reset pin is synchronized into each domain that it clears, so it takes
-effect there two to three cycles after the pin falls and ends two to three
-cycles after it rises. The minimum length lets both sides of a buffer be in
-reset together for at least three cycles of each clock.
+Each reset pin passes a two-flop synchronizer and a reset flop in its own
+clock's domain. A domain on another clock takes the reset from the second
+flop of that synchronizer through a two-flop synchronizer and a reset flop
+of its own, so the reset reaches it later. The table below gives, for each
+pin and each domain that it clears, the edge at which the reset acts and
+the first edge at which a transfer is taken again. Edges are those of the
+domain's clock, and edge 1 is the first rising edge after the pin changes.
+
+.. table:: Reset timing (edges of the domain's clock from the pin's change)
+
+   ============= ================================ ==== ============== ======
+   pin           domain                           acts first transfer spread
+   ============= ================================ ==== ============== ======
+   core_rst_n    core logic (``core_clk``)        4    4              1
+   core_rst_n    lane N write side                3    4              3
+                 (``lane_clkN``)
+   lane_rst_nN   lane N write side                3    4              1
+                 (``lane_clkN``)
+   lane_rst_nN   lane N read side (``core_clk``)  5    5              3
+   ============= ================================ ==== ============== ======
+
+A reset acts at the first edge at which the domain refuses a transfer. In
+the core logic that is a command word or result beat, on a write side the
+lane word sampled at that edge, and on a read side the pop of its head
+word. The first transfer after the release is the first command word taken,
+the first lane word written, or the first edge at which the read side can
+read its buffer. A written word counts toward the 32 words of history, also
+while the read side is still in reset, because it waits in the buffer.
+The acting edge and the first transfer can each fall later by up to the
+spread. The asynchronous pin adds one edge of spread. A reset that crosses
+into another clock adds the phase between the two clocks and a crossing
+delay of up to 700 ps, for three edges in all at a core clock of 1.0 to
+1.25 GHz. For example, after ``core_rst_n`` rises, a lane writes every word
+sampled from its edge 7 on, and may refuse words sampled at its edges 4
+to 6.
+
+The minimum length lets both sides of a buffer be in reset together for at
+least three cycles of each clock. Each lane clock must run while its lane
+is in reset. A lane whose clock starts, stops or restarts after that must be
+reset with ``lane_rst_nN``, with its clock running, before its words are
+used.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cmd_ready`` and ``res_valid`` are low in every cycle in which the core
@@ -289,5 +340,6 @@ Latency and throughput
 The block takes subfields back to back at the lane rate (290.9 ns each) for
 up to 64 candidates without stalling. The last beat of the ranked list
 leaves within 200 ``core_clk`` cycles after the lane clock edge that
-presents the last TRN sample, when ``res_ready`` is high and no other packet
-is under way.
+launches the word holding the last TRN sample, one lane cycle before the
+edge at which the block samples it, when ``res_ready`` is high and no other
+packet is under way.

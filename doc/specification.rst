@@ -57,8 +57,8 @@ counted from it, so subfield ``s`` of the sequence starts at sample
 ``512 s`` after the marker sample.
 
 The last TRN sample of a sequence is sample ``512 N - 1`` after the marker
-sample. Latency is counted from the lane clock edge that presents the word
-holding it at the lane inputs.
+sample. Latency is counted from the lane clock edge that launches the word
+holding it, one lane cycle before the edge at which the block samples it.
 
 Golay correlator
 ----------------
@@ -112,7 +112,8 @@ History before the marker. Every word that the deskew pops from a lane
 enters that chain's correlator, also while the deskew discards words ahead
 of a marker. A marker is accepted only when its lane has delivered at least
 32 words since its read side came out of reset, or since its last lost-word
-flag, so unit 0 never correlates over samples that did not arrive.
+flag (the word that carries the lost-word flag counts as the first of the
+32), so unit 0 never correlates over samples that did not arrive.
 
 Window
 ------
@@ -240,9 +241,9 @@ discarded (complete subfields already in the despread may still be ranked,
 but never listed) and its list is sent with the failed bit, the cause, and no valid
 entries. Lists always leave in the order of their sequences, so a failure
 list waits behind the list of an earlier sequence that is still being
-ranked. After a failure other than a new sequence, every lane is popped and
-discarded up to its next accepted marker (search). No failure outlives its
-sequence.
+ranked. After a failure other than a new sequence, every lane's head word
+is popped, a marker there included, and every lane is then discarded up to
+its next accepted marker (search). No failure outlives its sequence.
 
 Error counters
 --------------

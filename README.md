@@ -435,9 +435,6 @@ Open items and known weaknesses of 1.4:
   the rest is wire).
 - `scripts/speed_paths.tcl` reads about 16 ps worse than sign-off; its
   figures rank paths only.
-- The interface specification gives the minimum `core_rst_n` low time as
-  14 ns, 14 cycles at 1.0 GHz; at 800 ps that is 17.5 cycles
-  (doc/integration.rst, Release 1.4).
 - Memory power rests on the models and the locked estimates, as in 1.3.
 - Everything open in 1.3 and 1.2 below stays open for 1.4, except the
   lane skew's cause, now traced.
