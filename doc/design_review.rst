@@ -135,14 +135,26 @@ database, and rows S1 to S5 from a review of the plan for release 1.4, the
        correlates with the Ga128 and Gb128 of the 802.11ad generator: a
        search of all 5,040 orders and 128 weight sets matched only the
        generator's own order 1, 8, 2, 4, 16, 32, 64, which puts the longest
-       stage at full width.
+       stage at full width. The search took the generator's sequences in
+       index order and was not checked against the standard's printed
+       tables. With the delay lines on the ``a`` inputs, the correlator it
+       chose matches Ga128 and Gb128 sent backwards, and a standard TRN
+       unit on tap 63 peaks at tap 27 (I = 57 at ``W = 8``, 320 expected).
      - high
-     - The correlator uses the standard order. Delay-line flops rise from
-       1,756 to 2,468 per chain at ``W = 10`` (9,872 in all), which moves the
-       cell estimate, the outline and the core clock tree load. ``W`` is
-       chosen from the first synthesis: 8, with 2,012 per chain.
-     - Chain unit bench against a sample-by-sample reference; model
-       self-test of complementarity; flop count in the synthesis record.
+     - The correlator uses the standard order and the standard's generator
+       as a filter, with each stage's delay line on its ``b`` input, so that
+       it matches the pair sent chip 0 first (release 1.5; releases 1.0 to
+       1.4 carry the backwards match). Delay-line flops rise from 1,756 to
+       2,484 per chain at ``W = 10``, which moves the cell estimate, the
+       outline and the core clock tree load. ``W`` is chosen from the first
+       synthesis: 8, with 2,028 per chain.
+     - Model self-test: the pair against the first 16 chips of each printed
+       table and against the generator, the correlator's impulse response,
+       and the standard TRN case at ``W = 8`` and 12. Chain unit bench at
+       ``W = 8``, 10 and 12 against a sample-by-sample reference, with the
+       standard's chips and a check that each sent path peaks at its tap
+       (``make golay-unit``). All of these fail on the 1.4 model and RTL
+       (``make golay-unit-fault``).
    * - R12
      - With a marker on every subfield, a recovery in mid-sequence numbered
        later subfields from the wrong start, and the next frame's subfields

@@ -66,19 +66,22 @@ Golay correlator
 Each chain runs an efficient Golay correlator on its sample stream. With
 ``x(n)`` the complex input, ``a0 = b0 = x`` and stages ``k = 1 .. 7``::
 
-   a_k(n) = w_k * a_{k-1}(n - d_k) + b_{k-1}(n)
-   b_k(n) = w_k * a_{k-1}(n - d_k) - b_{k-1}(n)
+   a_k(n) = w_k * a_{k-1}(n) + b_{k-1}(n - d_k)
+   b_k(n) = w_k * a_{k-1}(n) - b_{k-1}(n - d_k)
 
    d = 1, 8, 2, 4, 16, 32, 64
    w = -1, -1, -1, -1, +1, -1, -1
 
 ``ya(n) = a_7(n)`` is the correlation with Ga128 and ``yb(n) = b_7(n)`` the
-correlation with Gb128, each over ``x(n - 127) .. x(n)``. The delay and
-weight vectors are those that IEEE 802.11ad gives for its Ga128 and Gb128
-generator, and chip 0 is the first chip sent, so that
-``ya(n) = sum of Ga[m] x(n - 127 + m)``. The pair has not been compared
-with the standard's printed tables. The I and Q parts are processed alike,
-since the chips are real.
+correlation with Gb128, each over ``x(n - 127) .. x(n)``. This is the
+generator that IEEE 802.11ad gives for its Ga128 and Gb128 (Golay
+sequences), run as a filter, with the standard's delay and weight vectors.
+Its impulse responses are the two sequences read backwards, so with chip 0
+the first chip sent ``ya(n) = sum of Ga[m] x(n - 127 + m)``. The model's
+pair starts with the first 16 chips of each of the standard's printed
+tables (Ga128 ``+1 +1 -1 -1 -1 -1 -1 -1 -1 +1 -1 +1 +1 -1 -1 +1``, Gb128
+its negation). The I and Q parts are processed alike, since the chips are
+real.
 
 Widths. Samples enter at 6 bits. Each stage adds one bit until the width
 reaches the size parameter ``W`` (8 to 12; 8 in this design, chosen at the
@@ -88,15 +91,16 @@ minus infinity, so no stage can overflow. At ``W = 8`` the stage outputs are
 7, 8, 8, 8, 8, 8 and 8 bits, and the last five stages shift, so the outputs
 are the full correlation divided by 32 (floored after each shift). At
 ``W = 10`` they are 7, 8, 9, 10, 10, 10 and 10 bits, divided by 8.
-One sum needs a bit more: stage 1's ``b`` output is ``-x(n - 1) - x(n)``,
+One sum needs a bit more: stage 1's ``b`` output is ``-x(n) - x(n - 1)``,
 which reaches +64 when two samples of -32 follow each other, so it is
 carried at 8 bits. Every other stage fits its width for all inputs, and the
 outputs are exact.
 
-Delay lines. A delay of ``d`` samples holds ``d`` complex samples, so stage
-``k`` stores ``2 d_k`` values of its input width. At ``W = 8`` that is
-12 + 112 + 32 + 64 + 256 + 512 + 1,024 = 2,012 flops per chain and 8,048
-for the block (2,468 and 9,872 at ``W = 10``). Delays count valid samples. Each stage's delay line shifts on
+Delay lines. Each stage delays its ``b`` input. A delay of ``d`` samples
+holds ``d`` complex samples, so stage ``k`` stores ``2 d_k`` values of the
+width of ``b_{k-1}``. At ``W = 8`` that is
+12 + 128 + 32 + 64 + 256 + 512 + 1,024 = 2,028 flops per chain and 8,112
+for the block (2,484 and 9,936 at ``W = 10``). Delays count valid samples. Each stage's delay line shifts on
 the valid flag that travels with that stage's own input, and the stage
 registers always advance, so a bubble reaches every stage at the same place
 in the sample stream. The delay lines have no reset. An output depends only
