@@ -163,8 +163,8 @@ ci:
 # run after the command, also when it fails. The 1.3 layout is built beside
 # that chain and signed off after it, because two whole sign-off runs at once
 # may not fit in memory, and --record rewrites one file for every
-# configuration. The 1.4 layout is built beside the chain too, and signed
-# off last.
+# configuration. The 1.4 and 1.5 layouts are built beside the chain too,
+# and signed off last, 1.5 after 1.4.
 include checks.mk
 include views.mk
 include eco.mk
@@ -191,8 +191,9 @@ ECO2_SIGNOFF_CONFIG := signoff/$(TOP)-$(ECO2).toml
 signoff:
 	status=0; \
 	set -m; $(MAKE) lp-layout > >(sed -u 's/^/lp: /') 2>&1 & lp_layout=$$!; \
-	$(MAKE) hs-layout > >(sed -u 's/^/hs: /') 2>&1 & hs_layout=$$!; set +m; \
-	trap 'kill -- -$$lp_layout -$$hs_layout 2>/dev/null; exit 130' INT TERM; \
+	$(MAKE) hs-layout > >(sed -u 's/^/hs: /') 2>&1 & hs_layout=$$!; \
+	$(MAKE) golay-layout > >(sed -u 's/^/golay: /') 2>&1 & golay_layout=$$!; set +m; \
+	trap 'kill -- -$$lp_layout -$$hs_layout -$$golay_layout 2>/dev/null; exit 130' INT TERM; \
 	$(MAKE) base-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
@@ -205,6 +206,11 @@ signoff:
 	  $(MAKE) hs-signoff || status=1; \
 	else \
 	  echo "signoff: the 1.4 layout failed, so its sign-off did not run"; status=1; \
+	fi; \
+	if wait $$golay_layout; then \
+	  $(MAKE) golay-signoff || status=1; \
+	else \
+	  echo "signoff: the 1.5 layout failed, so its sign-off did not run"; status=1; \
 	fi; \
 	exit $$status
 
@@ -230,6 +236,7 @@ eco2-signoff: $(ECO2_SYNTH) $(addprefix $(ECO2_DIR)/pnr/,final.def final.spef) $
 	exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2) $(LP_DIR) $(HS_DIR)
+	rm -rf build/synth build/pnr build/gds build/equivalence build/views build/stamps build/$(ECO) build/$(ECO2) $(LP_DIR) $(HS_DIR) \
+	  $(GOLAY_DIR)
 
 FORCE:
