@@ -136,25 +136,30 @@ early-synth: $(SYNTH_NETLIST)
 
 # Continuous integration
 # Every step runs, so that one landing shows all that fails. The ECO's
-# bench runs on its patched source copy. The 1.3 and 1.4 flows run beside
-# the rest, their lines marked "lp:" and "hs:", each in a process group of
-# its own, which an interrupt stops as a whole. The lockstep of 1.3 with 1.2,
-# the unit proofs and the comparison of 1.4 with its reference need the
-# source copies, so they run once those flows have ended.
+# bench runs on its patched source copy. The 1.3, 1.4 and 1.5 flows run
+# beside the rest, their lines marked "lp:", "hs:" and "golay:", each in a
+# process group of its own, which an interrupt stops as a whole. Coverage and
+# mutants run on 1.5, the release that ships, in its flow. The lockstep of
+# 1.3 with 1.2, the unit proofs, the comparisons with the references and the
+# unit tests need the source copies, so they run once those flows have ended.
 ci:
 	status=0; \
 	set -m; $(MAKE) lp-ci > >(sed -u 's/^/lp: /') 2>&1 & lp_ci=$$!; \
-	$(MAKE) hs-ci > >(sed -u 's/^/hs: /') 2>&1 & hs_ci=$$!; set +m; \
-	trap 'kill -- -$$lp_ci -$$hs_ci 2>/dev/null; exit 130' INT TERM; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 || status=1; \
+	$(MAKE) hs-ci > >(sed -u 's/^/hs: /') 2>&1 & hs_ci=$$!; \
+	$(MAKE) golay-ci > >(sed -u 's/^/golay: /') 2>&1 & golay_ci=$$!; set +m; \
+	trap 'kill -- -$$lp_ci -$$hs_ci -$$golay_ci 2>/dev/null; exit 130' INT TERM; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco-source && signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco2-source && signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j 4 || status=1; \
 	$(MAKE) eco2-probes || status=1; \
 	$(MAKE) place && $(MAKE) -k check-targets equivalence early || status=1; \
 	wait $$lp_ci || status=1; \
 	wait $$hs_ci || status=1; \
+	wait $$golay_ci || status=1; \
 	$(MAKE) lp-lockstep lp-proof-units || status=1; \
 	$(MAKE) -k hs-compare hs-aims-table-check hs-probes hs-unit hs-unit-mutants || status=1; \
+	$(MAKE) -k golay-compare golay-aims-table-check golay-probes golay-unit golay-unit-mutants golay-unit-fault \
+	  || status=1; \
 	exit $$status
 
 # Sign-off of the finished layouts
