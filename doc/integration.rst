@@ -626,6 +626,42 @@ The power figure for the chip's budget is 106.97 mW on the workload at the
 typical corner, of which 65.81 mW are the memories by model and by the
 locked estimates.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.4 grade with a correlator that matches the standard's
+Ga128 and Gb128, in the same outline, with the same pin map, macro places
+and abstract pins (``make golay-view-compare`` compares them with 1.4's).
+It replaces every earlier release, whose correlator matches the pair sent
+backwards. Ports, registers, packets, port budgets and latency are 1.4's,
+and ID still reads 0x46420003. Every mask, the Liberty models (minimum
+period of ``core_clk`` at SS 739.8 ps), the netlists and the SPEF are new
+and are taken again from ``build/golay/views`` (``make golay-views``).
+
+Its clock tree is new. The chip should deliver ``core_clk`` to the block's
+pin earlier than to the MAC's registers by 1.5's mean latency:
+
+.. table:: Clock latency from the pin in release 1.5, func mode (working build at commit 3c81c1b)
+
+   =================== ============== ============ =============== ===============
+   sinks               clock          sinks        SS (ps)         FF (ps)
+                                                   least/mean/most least/mean/most
+   =================== ============== ============ =============== ===============
+   all flops           ``core_clk``   22,015       182/196/208     114/123/133
+   command captures    ``core_clk``   64           183/193/204     115/120/129
+   ``cmd_ready``       ``core_clk``   1            204             129
+   ``res_ready``       ``core_clk``   2            202/203/204     126/128/129
+   captures
+   result launches     ``core_clk``   67           196/200/204     124/127/131
+   macro clock pins    ``core_clk``   16           187/195/202     117/124/130
+   =================== ============== ============ =============== ===============
+
+The lane trees stay inside the lane budgets (64.6 ps at most at SS, skew
+8.5 ps); their figures are in ``build/golay/checks/timing/clock_latency.txt``.
+The power figure for the chip's budget is 105.75 mW on the workload at the
+typical corner, of which 65.81 mW are the memories by model and by the
+locked estimates.
+
 Estimates
 ---------
 

@@ -44,6 +44,21 @@ foxglove_brp-eco2,setup_slack_ns,0.032449
 foxglove_brp-eco2,synth_cells,59876
 foxglove_brp-eco2,timed_endpoints,81388
 foxglove_brp-eco2,wire_length_um,251402
+foxglove_brp-golay,bench_latency_cycles,138
+foxglove_brp-golay,bench_subfield_ns,290.9
+foxglove_brp-golay,cell_area_um2,12882.1
+foxglove_brp-golay,core_area_um2,28342
+foxglove_brp-golay,die_area_um2,29094.1
+foxglove_brp-golay,excepted_endpoints,224
+foxglove_brp-golay,exceptions,10
+foxglove_brp-golay,hold_slack_ns,0.007823
+foxglove_brp-golay,max_delays_ns,0.7
+foxglove_brp-golay,period_ns,0.8
+foxglove_brp-golay,power_mw,105.751
+foxglove_brp-golay,setup_slack_ns,0.047441
+foxglove_brp-golay,synth_cells,65805
+foxglove_brp-golay,timed_endpoints,91726
+foxglove_brp-golay,wire_length_um,283159
 foxglove_brp-hs,bench_latency_cycles,138
 foxglove_brp-hs,bench_subfield_ns,290.9
 foxglove_brp-hs,cell_area_um2,12848.5
