@@ -70,8 +70,19 @@ static drop 2.29% (VSS), core_clk insertion 208.3 ps and skew 26.7 ps by
 the own check (SS), clock slew at the registers 41.1 ps (TT), SLVT share
 4.3%, standard-cell power 39.94 mW and all 105.75 mW on the workload at
 TT. Subfields are taken every 290.9 ns, and the bench's latency is 138
-cycles at 800 ps. The clean ``make signoff`` from a fresh clone and the
-release run had not run when this note was written.
+cycles at 800 ps.
+
+Release 1.5 is commit b02c9dc. From a fresh clone of it beside the locked
+limits, with an empty build folder, ``make signoff SIGNOFF_ARGS=--record``
+(187.1 min) gave SIGNOFF PASS on 1.0 to 1.5 (28, 29, 29, 28, 28 and 28
+passed) with every own check, comparison, unit test and view passing, the
+final DEF files of 1.0 to 1.4 byte for byte as before, the 1.5 DEF that of
+the working build, and ``runs/signoff.csv`` unchanged. Against 1.4 the
+standard cells draw 1.23 mW less on the workload (flops -0.42 mW, clock
+buffers -0.67 mW, ``make golay-power-compare``). ``signoff run
+signoff/foxglove_brp-golay.toml --release`` on that build gave SIGNOFF
+PASS, 29 passed with the record compared
+(``runs/excerpts/release_b02c9dc.txt``).
 
 How to build
 ------------

@@ -68,6 +68,7 @@ on the way to the next commit, and ``n/r`` a figure that was not recorded.
    2026-12-25   a746323 1.3, sign-off record +41.7     0         +7.9      0        0     11,314       ``power.rst``
    2026-12-25   ae9d252 clean + release, 1.3 +41.7     0         +7.9      0        0     11,314       ``power.rst``
    2026-12-26   3c81c1b 1.5, sign-off record +47.4     0         +7.8      0        0     12,882       ``golay.rst``
+   2026-12-26   b02c9dc clean + release, 1.5 +47.4     0         +7.8      0        0     12,882       ``golay.rst``
    ============ ======= ==================== ========= ========= ========= ======== ===== ============ =====================
 
 Placement at W = 8

@@ -170,7 +170,31 @@ What failed or went unchecked
   from 1.2 to 1.4 by it.
 - 1.5's power comparison with 1.4 (``make golay-power-compare``) needs a
   1.4 sign-off run in the same build. The working build had none, so it
-  did not run there. ``make signoff`` runs it after 1.4's sign-off.
+  ran only in the clean ``make signoff`` below.
 - The locked cases (``tests/cases``) belong to the 1.0 configuration and
   were made by the 1.0 model, which shares the fault; they stay as they
   are, and 1.0 to 1.4 pass them.
+
+Release run
+-----------
+
+From a fresh clone of commit b02c9dc beside the locked limits, with an
+empty build folder, ``make signoff SIGNOFF_ARGS=--record`` took 187.1 min
+and gave SIGNOFF PASS on all six configurations, with every own check,
+comparison, unit test and view passing. The final DEF files of 1.0 to 1.4
+came out byte for byte as before (MD5 0f9e347d, 83d473ed, 2f84072e,
+1016e87e, 00765cb9), the 1.5 DEF that of the working build (6b4a5fc1), and
+``runs/signoff.csv`` stayed unchanged. The power comparison gave:
+
+.. code-block:: text
+
+   kind               1.4 cells      1.4   1.5 cells      1.5   change
+   flops                  22227    24.50       22291    24.08    -0.42
+   clock buffers            447     7.28         408     6.62    -0.67
+   clock gates              655     4.92         655     4.90    -0.02
+   other logic            51539     4.46       52117     4.34    -0.12
+   standard cells                  41.17                39.94    -1.23
+
+``signoff run signoff/foxglove_brp-golay.toml --release`` on that build
+gave SIGNOFF PASS, 29 passed with the record compared, in 21.9 min
+(``runs/excerpts/signoff_b02c9dc.txt``, ``runs/excerpts/release_b02c9dc.txt``).

@@ -31,11 +31,9 @@ The run records are in [runs/](runs/).
 
 ## Status
 
-Release 1.5, the 1.4 grade with its Golay correlator matched to Ga128 and
-Gb128 as IEEE 802.11ad sends them, chip 0 first, is the current release. It
-is signed off on the working build at commit 3c81c1b; the clean rebuild
-from a fresh clone and the release run had not run at this commit
-(Release 1.5, below).
+Release 1.5 (commit b02c9dc), the 1.4 grade with its Golay correlator
+matched to Ga128 and Gb128 as IEEE 802.11ad sends them, chip 0 first, is
+the current release and is signed off (Release 1.5, below).
 
 Releases 1.0 to 1.4 carry a correlator fault and should not be
 integrated. Each of their correlator stages delays its `a` input, which
@@ -477,9 +475,22 @@ and wrote the 1.5 rows of `runs/signoff.csv`; the own checks, the
 comparison with the repaired reference, the probes, the aim-table check,
 the unit tests of the repair, the views and the view comparison with 1.4
 passed on the same layout. The power comparison with 1.4 needs a 1.4
-sign-off run in the same build and did not run there. The clean
-`make signoff` from a fresh clone and the release run had not run at this
-commit.
+sign-off run in the same build and did not run there.
+
+Release 1.5 is commit b02c9dc. From a fresh clone of it beside the locked
+limits, with an empty build folder, `make signoff SIGNOFF_ARGS=--record`
+(187.1 min) gave **SIGNOFF PASS** on 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 (28,
+29, 29, 28, 28 and 28 passed, `lock` among them), with every own check,
+the probes, the 1.3 lockstep, the 1.4 and 1.5 comparisons, aim-table
+checks and unit benches, the 1.5 unit tests and their fault run, the view
+comparisons, the power comparisons and the views passing. The final DEF
+files of 1.0 to 1.4 came out byte for byte those of the earlier releases,
+the 1.5 DEF that of the working build (MD5 6b4a5fc1...), and
+`runs/signoff.csv` unchanged (`runs/excerpts/signoff_b02c9dc.txt`).
+`signoff run signoff/foxglove_brp-golay.toml --release` on that build
+gave **SIGNOFF PASS**, 29 passed with the record compared (21.9 min,
+`runs/excerpts/release_b02c9dc.txt`). Later commits change documents
+only.
 
 | figure | limit | 1.4 | 1.5 |
 |---|---|---|---|
@@ -494,7 +505,7 @@ commit.
 | Gray bus delay and skew, SS (own) | 700 ps, 150 ps | 168.6, 40.2 ps | 166.9, 36.6 ps |
 | coverage of lines and branches | 90% | | 99.7%, 98.2% |
 | mutants caught (sign-off; all, control) | 85%, 70% | 86.7%, 90.0% | 86.7%, 90.0% |
-| standard-cell power (workload, TT) | none | 41.17 mW | 39.94 mW |
+| standard-cell power (workload, TT) | none | 41.17 mW | 39.94 mW (flops -0.42, clock buffers -0.67) |
 | power, all (memories by model and estimate) | none | 106.97 mW | 105.75 mW |
 | static IR drop (VDD, VSS) | 3% | 1.94% | 1.89%, 2.29% |
 | SLVT share of cells | 32% | 3.7% | 4.3% |
